@@ -66,6 +66,16 @@ Line faults are repaired as follows, and each sets a sticky bit in
   without ``mos_sof`` are accepted and discarded until the next
   ``mos_sof`` (``NO_FRAME``).
 
+A line counts as received once it holds W samples. If the beat that
+completes it carries no ``mos_eol``, the beats up to and including the next
+``mos_eol`` are dropped as ``LONG_LINE``, also after line H-1. A
+``mos_sof`` during that tail starts the new frame and sets no bit. A beat
+with both ``mos_sof`` and ``mos_eol`` is a short line of four samples.
+When an early ``mos_sof`` cuts a line short, that line is padded with its
+own last sample and only ``EARLY_SOF`` is set. The fill value of missing
+lines is the last sample that entered the frame, converted with the
+frame's settings. Samples dropped from a long line do not count.
+
 The front end packs 8 converted samples into one 64-bit line-buffer word,
 the lowest column in bits 7:0. Word a of a line holds columns 8a to 8a+7.
 
@@ -357,3 +367,21 @@ holds the request stable until it sees ``cfg_ack`` and starts the next one
 only after ``cfg_ack`` has fallen. ``cfg_rdata`` holds until ``cfg_req``
 falls. ``doc/interface.rst`` gives the registers, latencies and the order
 of requests that meet on one resource.
+
+7 Power grid
+============
+
+The static drop limit is 3% per rail at 1.25 times the peak-workload
+power, which is 2.4% at the workload's power. The levels' drops add, so the
+tile is given 0.4% and the top 2.0%.
+
+The top feeds each tile's M5 straps only through its M8 via stacks. The
+tile's own analysis therefore takes its sources at the M8 stack positions
+of the copy whose straps are worst aligned with the top's M8 straps, so
+that the drop along M5 between two stacks is inside the tile's 0.4%. The
+top's M8 pitch over the tiles is derived from that figure.
+
+Note that the difference saturation in section 2.4 never acts. The
+sub-windows share 12 samples, so ``|dH|``, ``|dV|`` and ``|dD|`` never
+exceed 64. Sums of every layer stay below 2^20 in magnitude, so a shift
+of 21 or more always gives 0.

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------
+# dms_tile.toml    Sign-off configuration of the CNN tile
+# ----------------------------------------------------------------------
+
+include = "signoff/dms_tile.limits.toml"
+design  = "designs/dms_tile.json"
+
+[files]
+synth = "build/dms_tile/1_synth.v"
+odb   = "build/dms_tile/6_final.odb"
+gds   = "build/dms_tile/6_final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dms_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dms_tile_shift.sdc"]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+# The top owns 70% of the period on paths into a tile and 60% after a
+# tile output, so the tile keeps 30% and 40%.
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0, 70]
+output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"

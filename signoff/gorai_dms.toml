@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------
+# gorai_dms.toml    Sign-off configuration of the Gorai-DMS top
+# ----------------------------------------------------------------------
+
+include  = "signoff/gorai_dms.limits.toml"
+design   = "designs/gorai_dms.json"
+patience = 4
+
+[files]
+synth = "build/gorai_dms/1_synth.v"
+odb   = "build/gorai_dms/6_final.odb"
+gds   = "build/gorai_dms/6_final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gorai_dms_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gorai_dms_shift.sdc"]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "dms_tile"
+lef  = "build/dms_tile/views/dms_tile.lef"
+gds  = "build/dms_tile/6_final.gds"
+lib  = { slow = "build/dms_tile/views/dms_tile_SS.lib", typical = "build/dms_tile/views/dms_tile_TT.lib", fast = "build/dms_tile/views/dms_tile_FF.lib" }
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, sampled by dms_reset_sync"
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
