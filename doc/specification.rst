@@ -166,6 +166,11 @@ RG is the residual gain (0 to 7). RG = 4 adds the mean of the four
 sub-window means scaled to 12 bits, and RG = 0 turns the residual off.
 Band n of the pixel is output neuron n of layer 3.
 
+Note that the difference saturation in section 2.4 never acts. The
+sub-windows share 12 samples, so ``|dH|``, ``|dV|`` and ``|dD|`` never
+exceed 64. Sums of every layer stay below 2^20 in magnitude, so a shift
+of 21 or more always gives 0.
+
 2.6 Output order
 ----------------
 
@@ -380,8 +385,3 @@ tile's own analysis therefore takes its sources at the M8 stack positions
 of the copy whose straps are worst aligned with the top's M8 straps, so
 that the drop along M5 between two stacks is inside the tile's 0.4%. The
 top's M8 pitch over the tiles is derived from that figure.
-
-Note that the difference saturation in section 2.4 never acts. The
-sub-windows share 12 samples, so ``|dH|``, ``|dV|`` and ``|dD|`` never
-exceed 64. Sums of every layer stay below 2^20 in magnitude, so a shift
-of 21 or more always gives 0.
