@@ -1,0 +1,514 @@
+// ----------------------------------------------------------------------
+// dms_front.sv    Mosaic input, conversion and line packing
+// ----------------------------------------------------------------------
+
+module dms_front (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    // mosaic stream
+    input  logic        mos_valid,
+    output logic        mos_ready,
+    input  logic [47:0] mos_data,
+    input  logic        mos_sof,
+    input  logic        mos_eol,
+
+    // settings registers, FRAME_W below bit 5 ignored
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [11:0] frame_w,
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic [11:0] frame_h,
+    input  logic [11:0] black_level,
+    input  logic [7:0]  front_gain,
+    input  logic [3:0]  front_shift,
+    input  logic [4:0]  net_shift1,
+    input  logic [4:0]  net_shift2,
+    input  logic [4:0]  net_shift3,
+    input  logic [2:0]  res_gain,
+    output logic [3:0]  status_event,
+
+    // line buffers
+    input  logic        buffer_free,
+    input  logic [2:0]  write_buffer,
+    output logic        line_claim,
+    output logic        store_valid,
+    output logic [2:0]  store_buffer,
+    output logic [7:0]  store_address,
+    output logic [63:0] store_data,
+    output logic        store_line_end,
+
+    // frame descriptors for the back end
+    output logic        frame_ready,
+    input  logic        frame_take,
+    output logic [6:0]  frame_columns,
+    output logic [10:0] frame_last_row,
+    output logic [4:0]  frame_shift1,
+    output logic [4:0]  frame_shift2,
+    output logic [4:0]  frame_shift3,
+    output logic [2:0]  frame_res_gain
+);
+
+    localparam int BEAT_BITS = 50;
+    
+    // ==================================================================
+    // Input queue
+    // ==================================================================
+
+    logic [1:0]           queue_clk;
+    logic                 queue_write;
+    logic                 queue_read;
+    logic [1:0]           queue_count;
+    logic [1:0]           queue_count_next;
+    logic                 accept;
+    logic                 pop;
+    logic                 head_valid;
+    logic [BEAT_BITS-1:0] head;
+    logic [47:0]          head_data;
+    logic                 head_sof;
+    logic                 head_eol;
+
+    assign accept = mos_valid & mos_ready;
+
+    for (genvar e = 0; e < 2; e++) begin : g_queue
+        logic [BEAT_BITS-1:0] entry;
+
+        dms_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (accept & (queue_write == 1'(e))),
+            .test_enable (scan_en),
+            .gated_clk   (queue_clk[e])
+        );
+
+        always_ff @(posedge queue_clk[e]) begin
+            entry <= {mos_eol, mos_sof, mos_data};
+        end
+    end
+
+    assign head_valid = queue_count != 2'd0;
+    assign head = queue_read ? g_queue[1].entry : g_queue[0].entry;
+    assign head_data = head[47:0];
+    assign head_sof = head[48];
+    assign head_eol = head[49];
+
+    assign queue_count_next = queue_count + 2'(accept) - 2'(pop);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+            queue_write <= 1'b0;
+            queue_read  <= 1'b0;
+        end else begin
+            queue_count <= queue_count_next;
+            if (accept)
+                queue_write <= ~queue_write;
+            if (pop)
+                queue_read <= ~queue_read;
+        end
+    end
+
+    // ==================================================================
+    // Frame descriptors
+    // ==================================================================
+
+    logic [1:0]           desc_clk;
+    logic                 desc_write;
+    logic                 desc_line;
+    logic                 desc_read;
+    logic [1:0]           desc_count;
+    logic [1:0]           desc_count_next;
+    logic                 desc_push;
+    logic [6:0]           capture_columns;
+    logic [11:0]          capture_height;
+    logic [10:0]          capture_last_row;
+    logic [41:0]          desc_line_entry;
+    logic [35:0]          desc_back_entry;
+
+    assign desc_push = accept & mos_sof;
+
+    // Out-of-range sizes are corrected here, at capture
+    always_comb begin
+        if (frame_w[11:5] < 7'd2)
+            capture_columns = 7'd2;
+        else if (frame_w[11:5] > 7'd64)
+            capture_columns = 7'd64;
+        else
+            capture_columns = frame_w[11:5];
+    end
+
+    always_comb begin
+        if (frame_h < 12'd8)
+            capture_height = 12'd8;
+        else if (frame_h > 12'd2048)
+            capture_height = 12'd2048;
+        else
+            capture_height = frame_h;
+    end
+
+    assign capture_last_row = 11'(capture_height - 12'd1);
+
+    // Front-end fields for the line control, network fields for the back end
+    for (genvar e = 0; e < 2; e++) begin : g_desc
+        logic [41:0] front_fields;
+        logic [17:0] network_fields;
+
+        dms_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (desc_push & (desc_write == 1'(e))),
+            .test_enable (scan_en),
+            .gated_clk   (desc_clk[e])
+        );
+
+        always_ff @(posedge desc_clk[e]) begin
+            front_fields   <= {capture_columns, capture_last_row, black_level, front_gain, front_shift};
+            network_fields <= {net_shift1, net_shift2, net_shift3, res_gain};
+        end
+    end
+
+    assign desc_count_next = desc_count + 2'(desc_push) - 2'(frame_take);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            desc_count <= 2'd0;
+            desc_write <= 1'b0;
+            desc_read  <= 1'b0;
+        end else begin
+            desc_count <= desc_count_next;
+            if (desc_push)
+                desc_write <= ~desc_write;
+            if (frame_take)
+                desc_read <= ~desc_read;
+        end
+    end
+
+    assign desc_line_entry = desc_line ? g_desc[1].front_fields : g_desc[0].front_fields;
+
+    always_comb begin
+        if (desc_read)
+            desc_back_entry = {g_desc[1].front_fields[41:24], g_desc[1].network_fields};
+        else
+            desc_back_entry = {g_desc[0].front_fields[41:24], g_desc[0].network_fields};
+    end
+
+    assign frame_ready    = desc_count != 2'd0;
+    assign frame_columns  = desc_back_entry[35:29];
+    assign frame_last_row = desc_back_entry[28:18];
+    assign frame_shift1   = desc_back_entry[17:13];
+    assign frame_shift2   = desc_back_entry[12:8];
+    assign frame_shift3   = desc_back_entry[7:3];
+    assign frame_res_gain = desc_back_entry[2:0];
+
+    // ==================================================================
+    // Line control
+    // ==================================================================
+
+    logic        frame_open;
+    logic        dropping;
+    logic        pad_mode;
+    logic        fill_mode;
+    logic [8:0]  column;
+    logic [10:0] row;
+    logic [2:0]  line_buffer;
+    logic [6:0]  line_columns;
+    logic [10:0] line_last_row;
+    logic [11:0] line_black;
+    logic [7:0]  line_gain;
+    logic [3:0]  line_shift;
+    logic [11:0] last_sample;
+    logic        line_settings_clk;
+    logic        last_sample_clk;
+
+    logic        issue;
+    logic        issue_pad;
+    logic        claim;
+    logic        start_frame;
+    logic        line_end;
+    logic        early_sof;
+    logic        short_line;
+    logic        long_line;
+    logic        no_frame;
+    logic [8:0]  column_last;
+    logic        column_at_end;
+
+    assign column_last = 9'({line_columns, 3'b000} - 10'd1);
+    assign column_at_end = column == column_last;
+
+    always_comb begin
+        pop         = 1'b0;
+        issue       = 1'b0;
+        issue_pad   = 1'b0;
+        claim       = 1'b0;
+        start_frame = 1'b0;
+        early_sof   = 1'b0;
+        short_line  = 1'b0;
+        long_line   = 1'b0;
+        no_frame    = 1'b0;
+
+        // padding of a short line, or lines filled after an early mos_sof
+        if (pad_mode || fill_mode) begin
+            if (column != 9'd0 || buffer_free) begin
+                issue     = 1'b1;
+                issue_pad = 1'b1;
+                claim     = column == 9'd0;
+            end
+        end else if (head_valid) begin
+            if (head_sof && frame_open) begin
+                early_sof = 1'b1;
+            end else if (head_sof) begin
+                if (buffer_free) begin
+                    pop         = 1'b1;
+                    issue       = 1'b1;
+                    claim       = 1'b1;
+                    start_frame = 1'b1;
+                    short_line  = head_eol;
+                end
+            end else if (dropping) begin
+                pop       = 1'b1;
+                long_line = 1'b1;
+            end else if (!frame_open) begin
+                pop      = 1'b1;
+                no_frame = 1'b1;
+            end else if (column != 9'd0 || buffer_free) begin
+                pop        = 1'b1;
+                issue      = 1'b1;
+                claim      = column == 9'd0;
+                short_line = head_eol && !column_at_end;
+            end
+        end
+    end
+
+    // The first beat of a frame is never the last of its line (W >= 64)
+    assign line_end = issue && !start_frame && column_at_end;
+
+    assign line_claim = claim;
+
+    dms_clock_gate u_line_settings_gate (
+        .clk         (clk),
+        .enable      (start_frame),
+        .test_enable (scan_en),
+        .gated_clk   (line_settings_clk)
+    );
+
+    always_ff @(posedge line_settings_clk) begin
+        line_columns  <= desc_line_entry[41:35];
+        line_last_row <= desc_line_entry[34:24];
+        line_black    <= desc_line_entry[23:12];
+        line_gain     <= desc_line_entry[11:4];
+        line_shift    <= desc_line_entry[3:0];
+    end
+
+    dms_clock_gate u_last_sample_gate (
+        .clk         (clk),
+        .enable      (issue && !issue_pad),
+        .test_enable (scan_en),
+        .gated_clk   (last_sample_clk)
+    );
+
+    always_ff @(posedge last_sample_clk) begin
+        last_sample <= head_data[47:36];
+    end
+
+    always_ff @(posedge clk) begin
+        if (claim)
+            line_buffer <= write_buffer;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            frame_open   <= 1'b0;
+            dropping     <= 1'b0;
+            pad_mode     <= 1'b0;
+            fill_mode    <= 1'b0;
+            column       <= 9'd0;
+            row          <= 11'd0;
+            desc_line    <= 1'b0;
+            status_event <= 4'd0;
+        end else begin
+            status_event <= {no_frame, early_sof, long_line, short_line};
+
+            if (early_sof)
+                fill_mode <= 1'b1;
+
+            if (start_frame) begin
+                frame_open <= 1'b1;
+                dropping   <= 1'b0;
+                row        <= 11'd0;
+                desc_line  <= ~desc_line;
+            end
+
+            if (long_line && head_eol)
+                dropping <= 1'b0;
+
+            if (short_line)
+                pad_mode <= 1'b1;
+
+            if (issue) begin
+                if (line_end)
+                    column <= 9'd0;
+                else
+                    column <= column + 9'd1;
+            end
+
+            // line complete
+            if (line_end) begin
+                pad_mode <= 1'b0;
+                if (!issue_pad && !head_eol)
+                    dropping <= 1'b1;
+                if (row == line_last_row) begin
+                    frame_open <= 1'b0;
+                    fill_mode  <= 1'b0;
+                end else begin
+                    row <= row + 11'd1;
+                end
+            end
+        end
+    end
+
+    // ==================================================================
+    // Conversion pipeline
+    // ==================================================================
+
+    logic [47:0] source;
+    logic [11:0] use_black;
+    logic [7:0]  use_gain;
+    logic [3:0]  use_shift;
+
+    logic        convert_valid;
+    logic [2:0]  convert_buffer;
+    logic [8:0]  convert_column;
+    logic        convert_line_end;
+    logic [11:0] convert_level [4];
+    logic [7:0]  convert_gain;
+    logic [3:0]  convert_shift;
+    logic        convert_clk;
+
+    logic        scale_valid;
+    logic [2:0]  scale_buffer;
+    logic [8:0]  scale_column;
+    logic        scale_line_end;
+    logic [19:0] scale_product [4];
+    logic [3:0]  scale_shift;
+    logic        scale_clk;
+
+    logic [7:0]  sample_out [4];
+    logic [31:0] low_half;
+    logic        low_half_clk;
+    logic        store_clk;
+
+    assign source    = issue_pad ? {4{last_sample}} : head_data;
+    assign use_black = start_frame ? desc_line_entry[23:12] : line_black;
+    assign use_gain  = start_frame ? desc_line_entry[11:4] : line_gain;
+    assign use_shift = start_frame ? desc_line_entry[3:0] : line_shift;
+
+    // black level
+    dms_clock_gate u_convert_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (convert_clk)
+    );
+
+    always_ff @(posedge convert_clk) begin
+        for (int s = 0; s < 4; s++) begin
+            if (source[12*s +: 12] > use_black)
+                convert_level[s] <= source[12*s +: 12] - use_black;
+            else
+                convert_level[s] <= 12'd0;
+        end
+        convert_gain     <= use_gain;
+        convert_shift    <= use_shift;
+        convert_buffer   <= claim ? write_buffer : line_buffer;
+        convert_column   <= column;
+        convert_line_end <= line_end;
+    end
+
+    // gain
+    dms_clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (convert_valid),
+        .test_enable (scan_en),
+        .gated_clk   (scale_clk)
+    );
+
+    always_ff @(posedge scale_clk) begin
+        for (int s = 0; s < 4; s++)
+            scale_product[s] <= convert_level[s] * convert_gain;
+        scale_shift    <= convert_shift;
+        scale_buffer   <= convert_buffer;
+        scale_column   <= convert_column;
+        scale_line_end <= convert_line_end;
+    end
+
+    // rounding shift and saturation
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            logic [20:0] rounded;
+            logic [20:0] shifted;
+            if (scale_shift == 4'd0)
+                rounded = {1'b0, scale_product[s]};
+            else
+                rounded = {1'b0, scale_product[s]} + (21'd1 << (scale_shift - 4'd1));
+            shifted = rounded >> scale_shift;
+            if (shifted > 21'd255)
+                sample_out[s] = 8'd255;
+            else
+                sample_out[s] = shifted[7:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            convert_valid <= 1'b0;
+            scale_valid   <= 1'b0;
+            store_valid   <= 1'b0;
+        end else begin
+            convert_valid <= issue;
+            scale_valid   <= convert_valid;
+            store_valid   <= scale_valid && scale_column[0];
+        end
+    end
+
+    // ==================================================================
+    // Word packing
+    // ==================================================================
+
+    dms_clock_gate u_low_half_gate (
+        .clk         (clk),
+        .enable      (scale_valid && !scale_column[0]),
+        .test_enable (scan_en),
+        .gated_clk   (low_half_clk)
+    );
+
+    always_ff @(posedge low_half_clk) begin
+        low_half <= {sample_out[3], sample_out[2], sample_out[1], sample_out[0]};
+    end
+
+    dms_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (scale_valid && scale_column[0]),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+        store_data     <= {sample_out[3], sample_out[2], sample_out[1], sample_out[0], low_half};
+        store_buffer   <= scale_buffer;
+        store_address  <= scale_column[8:1];
+        store_line_end <= scale_line_end;
+    end
+
+    // ==================================================================
+    // Mosaic ready
+    // ==================================================================
+
+    // Two beats of queue absorb the registered ready, so the port closes
+    // one cycle after the queue fills or a line start finds no buffer.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            mos_ready <= 1'b0;
+        else
+            mos_ready <= (queue_count_next != 2'd2) && (desc_count_next != 2'd2) &&
+                         (buffer_free || column != 9'd0);
+    end
+
+endmodule

@@ -1,0 +1,573 @@
+// ----------------------------------------------------------------------
+// dms_window.sv    Group windows, guidance values and tile streams
+// ----------------------------------------------------------------------
+
+module dms_window (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // frame descriptors
+    input  logic         frame_ready,
+    output logic         frame_take,
+    input  logic [6:0]   frame_columns,
+    input  logic [10:0]  frame_last_row,
+    input  logic [4:0]   frame_shift1,
+    input  logic [4:0]   frame_shift2,
+    input  logic [4:0]   frame_shift3,
+    input  logic [2:0]   frame_res_gain,
+
+    // line buffers
+    input  logic [2:0]   stored_rows,
+    input  logic [2:0]   release_buffer,
+    output logic [2:0]   release_count,
+    output logic [5:0]   read_mask,
+    output logic [7:0]   read_address,
+    input  logic [383:0] read_data,
+
+    // sequencer
+    output logic         window_ready,
+    output logic [10:0]  group_row,
+    output logic [10:0]  group_column,
+    output logic [3:0]   group_phase,
+    output logic         group_first,
+    output logic         group_last,
+    output logic [4:0]   group_shift1,
+    output logic [4:0]   group_shift2,
+    output logic [4:0]   group_shift3,
+    output logic [2:0]   group_res_gain,
+    input  logic         window_take,
+    input  logic         stream_enable,
+    input  logic [3:0]   stream_step,
+
+    // tiles
+    output logic [127:0] win_data
+);
+
+    typedef logic [7:0]  window_t [5][5];
+    typedef logic [11:0] sums_t [4];
+
+    // ==================================================================
+    // Guidance arithmetic
+    // ==================================================================
+
+    // Sums of the four 4x4 sub-windows, from shared column sums
+    function automatic sums_t window_sums(input window_t window);
+        logic [9:0]  middle;
+        logic [9:0]  top [5];
+        logic [9:0]  bottom [5];
+        logic [11:0] top_inner;
+        logic [11:0] bottom_inner;
+        sums_t       sums;
+        for (int j = 0; j < 5; j++) begin
+            middle = 10'(window[1][j]) + 10'(window[2][j]) + 10'(window[3][j]);
+            top[j] = middle + 10'(window[0][j]);
+            bottom[j] = middle + 10'(window[4][j]);
+        end
+        top_inner = 12'(top[1]) + 12'(top[2]) + 12'(top[3]);
+        bottom_inner = 12'(bottom[1]) + 12'(bottom[2]) + 12'(bottom[3]);
+        sums[0] = top_inner + 12'(top[0]);
+        sums[1] = top_inner + 12'(top[4]);
+        sums[2] = bottom_inner + 12'(bottom[0]);
+        sums[3] = bottom_inner + 12'(bottom[4]);
+        return sums;
+    endfunction
+
+    function automatic logic [7:0] saturate(input logic signed [10:0] value);
+        if (value > 11'sd127)
+            return 8'h7F;
+        else if (value < -11'sd128)
+            return 8'h80;
+        else
+            return value[7:0];
+    endfunction
+
+    // Rounded means, then the three halved differences
+    function automatic logic [55:0] guide_values(input sums_t sums);
+        logic [7:0]         mean [4];
+        logic signed [10:0] horizontal;
+        logic signed [10:0] vertical;
+        logic signed [10:0] diagonal;
+        for (int m = 0; m < 4; m++) begin
+            mean[m] = 8'((sums[m] + 12'd8) >> 4);
+        end
+        horizontal = $signed(11'(mean[1]) + 11'(mean[3]) - 11'(mean[0]) - 11'(mean[2]));
+        vertical = $signed(11'(mean[2]) + 11'(mean[3]) - 11'(mean[0]) - 11'(mean[1]));
+        diagonal = $signed(11'(mean[0]) + 11'(mean[3]) - 11'(mean[1]) - 11'(mean[2]));
+        horizontal = horizontal >>> 1;
+        vertical = vertical >>> 1;
+        diagonal = diagonal >>> 1;
+        return {saturate(diagonal), saturate(vertical), saturate(horizontal), mean[3], mean[2], mean[1], mean[0]};
+    endfunction
+
+    // ==================================================================
+    // Group walk
+    // ==================================================================
+
+    logic        active;
+    logic [10:0] walk_row;
+    logic [1:0]  walk_phase;
+    logic [5:0]  walk_block;
+    logic [2:0]  walk_center;
+    logic [6:0]  columns;
+    logic [10:0] last_row;
+    logic        frame_clk;
+
+    logic        loading;
+    logic        start_frame;
+    logic        start_load;
+    logic [2:0]  rows_needed;
+    logic        block_last;
+    logic        row_last;
+
+    assign block_last = walk_block == 6'(columns - 7'd1);
+    assign row_last = block_last && walk_phase == 2'd3;
+
+    // Rows 0, 1, H-2 and H-1 read four distinct rows, the others five
+    assign rows_needed = (walk_row < 11'd2 || walk_row >= last_row - 11'd1) ? 3'd4 : 3'd5;
+
+    assign start_frame = !active && !loading && release_count == 3'd0 && frame_ready &&
+                         stored_rows >= 3'd4;
+    assign start_load = active && !loading && !window_ready && release_count == 3'd0 &&
+                        stored_rows >= rows_needed;
+    assign frame_take = start_frame;
+
+    dms_clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (start_frame),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+        columns        <= frame_columns;
+        last_row       <= frame_last_row;
+        group_shift1   <= frame_shift1;
+        group_shift2   <= frame_shift2;
+        group_shift3   <= frame_shift3;
+        group_res_gain <= frame_res_gain;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active      <= 1'b0;
+            walk_row    <= 11'd0;
+            walk_phase  <= 2'd0;
+            walk_block  <= 6'd0;
+            walk_center <= 3'd0;
+        end else if (start_frame) begin
+            active      <= 1'b1;
+            walk_row    <= 11'd0;
+            walk_phase  <= 2'd0;
+            walk_block  <= 6'd0;
+            walk_center <= release_buffer;
+        end else if (start_load) begin
+            if (!block_last) begin
+                walk_block <= walk_block + 6'd1;
+            end else begin
+                walk_block <= 6'd0;
+                walk_phase <= walk_phase + 2'd1;
+                if (walk_phase == 2'd3) begin
+                    walk_row <= walk_row + 11'd1;
+                    if (walk_center == 3'd5)
+                        walk_center <= 3'd0;
+                    else
+                        walk_center <= walk_center + 3'd1;
+                    if (walk_row == last_row)
+                        active <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ==================================================================
+    // Load context
+    // ==================================================================
+
+    logic [2:0]  row_buffer [5];
+    logic [2:0]  row_buffer_next [5];
+    logic [1:0]  load_phase;
+    logic        load_left;
+    logic        load_right;
+    logic [7:0]  load_base;
+    logic [2:0]  load_release;
+    logic [2:0]  release_next;
+    logic        context_clk;
+
+    // Rows outside the frame take the row four inward (reflection)
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            logic signed [3:0]  offset;
+            logic signed [12:0] source_row;
+            logic [3:0]         position;
+            offset = 4'(i - 2);
+            source_row = $signed({2'b00, walk_row}) + 13'(offset);
+            if (source_row < 0)
+                offset = offset + 4'sd4;
+            else if (source_row > $signed({2'b00, last_row}))
+                offset = offset - 4'sd4;
+            position = 4'(walk_center) + 4'd6 + 4'(offset);
+            if (position >= 4'd12)
+                row_buffer_next[i] = 3'(position - 4'd12);
+            else if (position >= 4'd6)
+                row_buffer_next[i] = 3'(position - 4'd6);
+            else
+                row_buffer_next[i] = position[2:0];
+        end
+    end
+
+    // Buffers released after the last group of a row
+    always_comb begin
+        if (!row_last || walk_row < 11'd2 || walk_row == last_row - 11'd1)
+            release_next = 3'd0;
+        else if (walk_row == last_row)
+            release_next = 3'd4;
+        else
+            release_next = 3'd1;
+    end
+
+    dms_clock_gate u_context_gate (
+        .clk         (clk),
+        .enable      (start_load),
+        .test_enable (scan_en),
+        .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+        for (int i = 0; i < 5; i++)
+            row_buffer[i] <= row_buffer_next[i];
+        load_phase   <= walk_phase;
+        load_left    <= walk_block == 6'd0;
+        load_right   <= block_last;
+        load_release <= release_next;
+        if (walk_phase < 2'd2)
+            load_base <= {walk_block, 2'b00} - 8'd1;
+        else
+            load_base <= {walk_block, 2'b00};
+        group_row    <= walk_row;
+        group_column <= {walk_block, 3'b000, walk_phase};
+        group_phase  <= {walk_row[1:0], walk_phase};
+        group_first  <= walk_row == 11'd0 && walk_phase == 2'd0 && walk_block == 6'd0;
+        group_last   <= walk_row == last_row && row_last;
+    end
+
+    // ==================================================================
+    // Line-buffer reads
+    // ==================================================================
+
+    logic       reading;
+    logic [2:0] read_step;
+    logic [5:0] mask_next;
+    logic       memory_valid;
+    logic [2:0] memory_step;
+    logic       request_valid;
+    logic [2:0] request_step;
+    logic       fetch_valid;
+    logic [2:0] fetch_step;
+    logic       sum_valid;
+    logic [2:0] sum_step;
+    logic       guide_valid;
+    logic [2:0] guide_step;
+
+    always_comb begin
+        mask_next = 6'd0;
+        for (int i = 0; i < 5; i++)
+            mask_next[row_buffer[i]] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            loading       <= 1'b0;
+            window_ready  <= 1'b0;
+            reading       <= 1'b0;
+            read_step     <= 3'd0;
+            read_mask     <= 6'd0;
+            release_count <= 3'd0;
+            request_valid <= 1'b0;
+            memory_valid  <= 1'b0;
+            fetch_valid   <= 1'b0;
+            sum_valid     <= 1'b0;
+            guide_valid   <= 1'b0;
+        end else begin
+            if (start_load) begin
+                loading   <= 1'b1;
+                reading   <= 1'b1;
+                read_step <= 3'd0;
+            end else if (reading) begin
+                read_step <= read_step + 3'd1;
+                if (read_step == 3'd5)
+                    reading <= 1'b0;
+            end
+
+            if (reading)
+                read_mask <= mask_next;
+            else
+                read_mask <= 6'd0;
+
+            if (reading && read_step == 3'd5)
+                release_count <= load_release;
+            else
+                release_count <= 3'd0;
+
+            request_valid <= reading;
+            memory_valid  <= request_valid;
+            fetch_valid   <= memory_valid;
+            sum_valid     <= fetch_valid;
+            guide_valid   <= sum_valid;
+
+            if (guide_valid && guide_step == 3'd5) begin
+                loading      <= 1'b0;
+                window_ready <= 1'b1;
+            end else if (window_take) begin
+                window_ready <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_address <= load_base + 8'(read_step);
+        request_step <= read_step;
+        memory_step  <= request_step;
+        fetch_step   <= memory_step;
+        sum_step     <= fetch_step;
+        guide_step   <= sum_step;
+    end
+
+    // ==================================================================
+    // Alignment
+    // ==================================================================
+
+    logic [63:0]  current_word [5];
+    logic [63:0]  previous_word [5];
+    logic [63:0]  aligned_word [5];
+    logic [63:0]  fixed_word [5];
+    logic [7:0]   fixed_last [5];
+    logic [63:0]  row_word [5][4];
+    logic [7:0]   row_last_byte [5];
+    logic         previous_clk;
+    logic         shift_clk;
+    logic         last_byte_clk;
+    logic         shift_word;
+    logic         last_byte;
+
+    assign shift_word = fetch_valid && fetch_step != 3'd0 && fetch_step != 3'd5;
+    assign last_byte = fetch_valid && fetch_step == 3'd5;
+
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            logic [119:0] pair;
+            current_word[i] = read_data[64*row_buffer[i] +: 64];
+            pair = {current_word[i][55:0], previous_word[i]};
+            case (load_phase)
+                2'd0:    aligned_word[i] = pair[48 +: 64];
+                2'd1:    aligned_word[i] = pair[56 +: 64];
+                2'd2:    aligned_word[i] = pair[0 +: 64];
+                default: aligned_word[i] = pair[8 +: 64];
+            endcase
+        end
+    end
+
+    // Columns outside the frame take the column four inward
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            fixed_word[i] = aligned_word[i];
+            if (fetch_step == 3'd1 && load_left && load_phase <= 2'd1)
+                fixed_word[i][7:0] = aligned_word[i][39:32];
+            if (fetch_step == 3'd1 && load_left && load_phase == 2'd0)
+                fixed_word[i][15:8] = aligned_word[i][47:40];
+            if (fetch_step == 3'd4 && load_right && load_phase == 2'd3)
+                fixed_word[i][63:56] = aligned_word[i][31:24];
+            if (load_right && load_phase >= 2'd2)
+                fixed_last[i] = row_word[i][3][39:32];
+            else
+                fixed_last[i] = aligned_word[i][7:0];
+        end
+    end
+
+    dms_clock_gate u_previous_gate (
+        .clk         (clk),
+        .enable      (fetch_valid),
+        .test_enable (scan_en),
+        .gated_clk   (previous_clk)
+    );
+
+    dms_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (shift_word),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    dms_clock_gate u_last_byte_gate (
+        .clk         (clk),
+        .enable      (last_byte),
+        .test_enable (scan_en),
+        .gated_clk   (last_byte_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+        for (int i = 0; i < 5; i++)
+            previous_word[i] <= current_word[i];
+    end
+
+    always_ff @(posedge shift_clk) begin
+        for (int i = 0; i < 5; i++) begin
+            row_word[i][0] <= row_word[i][1];
+            row_word[i][1] <= row_word[i][2];
+            row_word[i][2] <= row_word[i][3];
+            row_word[i][3] <= fixed_word[i];
+        end
+    end
+
+    always_ff @(posedge last_byte_clk) begin
+        for (int i = 0; i < 5; i++)
+            row_last_byte[i] <= fixed_last[i];
+    end
+
+    // ==================================================================
+    // Guidance sums
+    // ==================================================================
+
+    // Unit even takes tile 2v from the newest word, unit odd takes tile
+    // 2v-1 across the two newest words.
+    window_t     even_window;
+    window_t     odd_window;
+    sums_t       even_sum;
+    sums_t       odd_sum;
+    sums_t       even_sum_next;
+    sums_t       odd_sum_next;
+    logic        even_valid;
+    logic        odd_valid;
+    logic [2:0]  guide_word;
+    logic        sum_clk;
+
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            for (int j = 0; j < 5; j++)
+                even_window[i][j] = row_word[i][3][8*j +: 8];
+            if (sum_step == 3'd5) begin
+                for (int j = 0; j < 4; j++)
+                    odd_window[i][j] = row_word[i][3][32 + 8*j +: 8];
+                odd_window[i][4] = row_last_byte[i];
+            end else begin
+                for (int j = 0; j < 4; j++)
+                    odd_window[i][j] = row_word[i][2][32 + 8*j +: 8];
+                odd_window[i][4] = row_word[i][3][7:0];
+            end
+        end
+    end
+
+    assign even_sum_next = window_sums(even_window);
+    assign odd_sum_next = window_sums(odd_window);
+
+    dms_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        even_sum   <= even_sum_next;
+        odd_sum    <= odd_sum_next;
+        guide_word <= sum_step - 3'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            even_valid <= 1'b0;
+            odd_valid  <= 1'b0;
+        end else begin
+            even_valid <= sum_valid && sum_step != 3'd0 && sum_step != 3'd5;
+            odd_valid  <= sum_valid && sum_step >= 3'd2;
+        end
+    end
+
+    // ==================================================================
+    // Guidance values
+    // ==================================================================
+
+    logic [55:0] even_guide;
+    logic [55:0] odd_guide;
+    logic [7:0]  guide_clk;
+
+    assign even_guide = guide_values(even_sum);
+    assign odd_guide = guide_values(odd_sum);
+
+    for (genvar t = 0; t < 8; t++) begin : g_guide
+        logic enable;
+
+        if (t % 2 == 0) begin : g_even
+            assign enable = guide_valid && even_valid && guide_word == 3'(t / 2);
+        end else begin : g_odd
+            assign enable = guide_valid && odd_valid && guide_word == 3'((t + 1) / 2);
+        end
+
+        dms_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (enable),
+            .test_enable (scan_en),
+            .gated_clk   (guide_clk[t])
+        );
+
+        logic [55:0] values;
+
+        always_ff @(posedge guide_clk[t]) begin
+            if (t % 2 == 0)
+                values <= even_guide;
+            else
+                values <= odd_guide;
+        end
+    end
+
+    // ==================================================================
+    // Stream buffer
+    // ==================================================================
+
+    logic [263:0] stream_row [5];
+    logic [55:0]  stream_guide [8];
+    logic         take_clk;
+    logic         win_clk;
+
+    dms_clock_gate u_take_gate (
+        .clk         (clk),
+        .enable      (window_take),
+        .test_enable (scan_en),
+        .gated_clk   (take_clk)
+    );
+
+    always_ff @(posedge take_clk) begin
+        for (int i = 0; i < 5; i++)
+            stream_row[i] <= {row_last_byte[i], row_word[i][3], row_word[i][2], row_word[i][1], row_word[i][0]};
+        stream_guide[0] <= g_guide[0].values;
+        stream_guide[1] <= g_guide[1].values;
+        stream_guide[2] <= g_guide[2].values;
+        stream_guide[3] <= g_guide[3].values;
+        stream_guide[4] <= g_guide[4].values;
+        stream_guide[5] <= g_guide[5].values;
+        stream_guide[6] <= g_guide[6].values;
+        stream_guide[7] <= g_guide[7].values;
+    end
+
+    dms_clock_gate u_win_gate (
+        .clk         (clk),
+        .enable      (stream_enable),
+        .test_enable (scan_en),
+        .gated_clk   (win_clk)
+    );
+
+    for (genvar t = 0; t < 8; t++) begin : g_stream
+        logic [255:0] inputs;
+
+        // inputs 0 to 24 are the window, 25 to 31 the guidance values
+        for (genvar n = 0; n < 25; n++) begin : g_sample
+            assign inputs[8*n +: 8] = stream_row[n / 5][8*(4*t + n % 5) +: 8];
+        end
+        assign inputs[255:200] = stream_guide[t];
+
+        always_ff @(posedge win_clk) begin
+            win_data[16*t +: 16] <= inputs[32*stream_step +: 16];
+        end
+    end
+
+endmodule
