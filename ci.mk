@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------
+# ci.mk    Test targets run by continuous integration
+# ----------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+CI_OUT  ?= build/ci
+
+.PHONY: ci ci-model ci-function ci-early ci-floorplan
+
+ci: ci-model ci-function ci-flow ci-early ci-floorplan
+
+# Reference model and generated cases
+ci-model:
+	python3 -m pytest -q tests
+
+# Bench and mutants on the RTL, both levels
+ci-function:
+	$(SIGNOFF) run signoff/gorai_dms.toml --only lock,design,bench,mutants --out $(CI_OUT)/gorai_dms.function
+	$(SIGNOFF) run signoff/dms_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/dms_tile.function
+
+# Constraints and taps before routing: the tile placed, the top synthesized
+ci-early: build/dms_tile/3_place.odb build/gorai_dms/1_synth.v
+	$(SIGNOFF) run signoff/dms_tile.toml --early build/dms_tile/3_place.odb --out $(CI_OUT)/dms_tile.early
+	$(SIGNOFF) run signoff/gorai_dms.toml --early build/gorai_dms/1_synth.v --out $(CI_OUT)/gorai_dms.early
