@@ -1,0 +1,95 @@
+// ----------------------------------------------------------------------
+// dms_tile_neuron.sv    Lane-pair sum, requantization and saturation
+// ----------------------------------------------------------------------
+
+module dms_tile_neuron (
+    input  logic               clk,
+    input  logic               scan_en,
+    input  logic               sum_enable,
+    input  logic signed [23:0] accum_even,
+    input  logic signed [23:0] accum_odd,
+    input  logic               scale_enable,
+    input  logic        [4:0]  shift,
+    input  logic               level_enable,
+    input  logic               wide,
+    input  logic        [12:0] residual,
+    output logic        [11:0] level
+);
+
+    logic               sum_clk;
+    logic               scale_clk;
+    logic               level_clk;
+    logic signed [23:0] pair_sum;
+    logic signed [24:0] doubled;
+    logic signed [24:0] scaled;
+    logic signed [23:0] total;
+    logic               overflow_next;
+    logic               level_negative;
+    logic               level_overflow;
+    logic        [11:0] level_low;
+
+    // ------------------------------------------------------------------
+    // Lane-pair sum
+    // ------------------------------------------------------------------
+
+    dms_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (sum_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    // No layer sums more than 32 products of magnitude below 2^15, so the
+    // pair sum is exact in 24 bits.
+    always_ff @(posedge sum_clk) begin
+        pair_sum <= accum_even + accum_odd;
+    end
+
+    // ------------------------------------------------------------------
+    // Requantization shift
+    // ------------------------------------------------------------------
+
+    dms_clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (scale_enable),
+        .test_enable (scan_en),
+        .gated_clk   (scale_clk)
+    );
+
+    // The sum is shifted by one place less than the layer's shift, and the
+    // rounding half is added as a carry in the next stage, which gives
+    // (s + 2^(sh-1)) >>> sh for every shift including zero.
+    assign doubled = {pair_sum, 1'b0};
+
+    always_ff @(posedge scale_clk) begin
+        scaled <= doubled >>> shift;
+    end
+
+    // ------------------------------------------------------------------
+    // Rounding, residual and range check
+    // ------------------------------------------------------------------
+
+    dms_clock_gate u_level_gate (
+        .clk         (clk),
+        .enable      (level_enable),
+        .test_enable (scan_en),
+        .gated_clk   (level_clk)
+    );
+
+    assign total = scaled[24:1] + {11'd0, residual} + {23'd0, scaled[0]};
+
+    assign overflow_next = wide ? |total[22:12] : |total[22:8];
+
+    always_ff @(posedge level_clk) begin
+        level_negative <= total[23];
+        level_overflow <= overflow_next;
+        level_low      <= total[11:0];
+    end
+
+    // ------------------------------------------------------------------
+    // Saturation
+    // ------------------------------------------------------------------
+
+    assign level = level_negative ? 12'd0 : level_low | {12{level_overflow}};
+
+endmodule
