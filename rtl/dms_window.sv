@@ -566,7 +566,7 @@ module dms_window (
         assign inputs[255:200] = stream_guide[t];
 
         always_ff @(posedge win_clk) begin
-            win_data[16*t +: 16] <= inputs[32*stream_step +: 16];
+            win_data[16*t +: 16] <= inputs[16*stream_step +: 16];
         end
     end
 
