@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# config.mk    ORFS synthesis settings of the CNN tile
+# ----------------------------------------------------------------------
+
+export PLATFORM           = asap7
+export DESIGN_NAME        = dms_tile
+export DESIGN_NICKNAME    = dms_tile
+
+export VERILOG_FILES      = $(TILE_VERILOG_FILES)
+export SDC_FILE           = $(TILE_FUNC_SDC)
+export SYNTH_HDL_FRONTEND = slang
+
+# ======================================================================
+# Corner and cells
+# ======================================================================
+
+export CORNER             = WC
+
+# The first flavor gives the flops and clock buffers. Yosys picks SLVT
+# only where LVT is too slow, which keeps SLVT well under a third of the
+# cells at this period.
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# ======================================================================
+# Mapping
+# ======================================================================
+
+# The stock full- and half-adder map (FAx1, HAxp5) leaves the 9 x 8
+# multipliers too slow at the SS corner, so ABC maps the adders instead.
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+
+# Lanes and neurons are kept as modules, because ABC maps a 9 x 8
+# multiply-accumulate faster on its own than inside the flat tile.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
