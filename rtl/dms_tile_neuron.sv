@@ -19,10 +19,12 @@ module dms_tile_neuron (
     logic               sum_clk;
     logic               scale_clk;
     logic               level_clk;
-    logic signed [23:0] pair_sum;
-    logic signed [24:0] doubled;
-    logic signed [24:0] scaled;
-    logic signed [23:0] total;
+    logic signed [21:0] pair_sum;
+    logic signed [22:0] shifted;
+    logic               in_range;
+    logic signed [15:0] scaled_next;
+    logic signed [15:0] scaled;
+    logic signed [15:0] total;
     logic               overflow_next;
     logic               level_negative;
     logic               level_overflow;
@@ -40,9 +42,9 @@ module dms_tile_neuron (
     );
 
     // No layer sums more than 32 products of magnitude below 2^15, so the
-    // pair sum is exact in 24 bits.
+    // pair sum is exact in 22 bits.
     always_ff @(posedge sum_clk) begin
-        pair_sum <= accum_even + accum_odd;
+        pair_sum <= 22'(accum_even + accum_odd);
     end
 
     // ------------------------------------------------------------------
@@ -59,10 +61,15 @@ module dms_tile_neuron (
     // The sum is shifted by one place less than the layer's shift, and the
     // rounding half is added as a carry in the next stage, which gives
     // (s + 2^(sh-1)) >>> sh for every shift including zero.
-    assign doubled = {pair_sum, 1'b0};
+    assign shifted = $signed({pair_sum, 1'b0}) >>> shift;
+
+    // Clipping to 16 bits changes no result, because a clipped value stays
+    // beyond 4095 or below zero even after the largest residual (7140).
+    assign in_range    = (shifted[22:15] == {8{shifted[15]}});
+    assign scaled_next = in_range ? shifted[15:0] : {shifted[22], {15{~shifted[22]}}};
 
     always_ff @(posedge scale_clk) begin
-        scaled <= doubled >>> shift;
+        scaled <= scaled_next;
     end
 
     // ------------------------------------------------------------------
@@ -76,12 +83,12 @@ module dms_tile_neuron (
         .gated_clk   (level_clk)
     );
 
-    assign total = scaled[24:1] + {11'd0, residual} + {23'd0, scaled[0]};
+    assign total = 16'($signed(scaled[15:1])) + {3'd0, residual} + {15'd0, scaled[0]};
 
-    assign overflow_next = wide ? |total[22:12] : |total[22:8];
+    assign overflow_next = wide ? |total[14:12] : |total[14:8];
 
     always_ff @(posedge level_clk) begin
-        level_negative <= total[23];
+        level_negative <= total[15];
         level_overflow <= overflow_next;
         level_low      <= total[11:0];
     end
