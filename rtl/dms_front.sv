@@ -373,6 +373,16 @@ module dms_front (
     logic [7:0]  use_gain;
     logic [3:0]  use_shift;
 
+    logic        beat_valid;
+    logic [47:0] beat_samples;
+    logic [11:0] beat_black;
+    logic [7:0]  beat_gain;
+    logic [3:0]  beat_shift;
+    logic [2:0]  beat_buffer;
+    logic [8:0]  beat_column;
+    logic        beat_line_end;
+    logic        beat_clk;
+
     logic        convert_valid;
     logic [2:0]  convert_buffer;
     logic [8:0]  convert_column;
@@ -400,26 +410,44 @@ module dms_front (
     assign use_gain  = start_frame ? desc_line_entry[11:4] : line_gain;
     assign use_shift = start_frame ? desc_line_entry[3:0] : line_shift;
 
+    // issued beat with its frame's settings
+    dms_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+        beat_samples  <= source;
+        beat_black    <= use_black;
+        beat_gain     <= use_gain;
+        beat_shift    <= use_shift;
+        beat_buffer   <= claim ? write_buffer : line_buffer;
+        beat_column   <= column;
+        beat_line_end <= line_end;
+    end
+
     // black level
     dms_clock_gate u_convert_gate (
         .clk         (clk),
-        .enable      (issue),
+        .enable      (beat_valid),
         .test_enable (scan_en),
         .gated_clk   (convert_clk)
     );
 
     always_ff @(posedge convert_clk) begin
         for (int s = 0; s < 4; s++) begin
-            if (source[12*s +: 12] > use_black)
-                convert_level[s] <= source[12*s +: 12] - use_black;
+            if (beat_samples[12*s +: 12] > beat_black)
+                convert_level[s] <= beat_samples[12*s +: 12] - beat_black;
             else
                 convert_level[s] <= 12'd0;
         end
-        convert_gain     <= use_gain;
-        convert_shift    <= use_shift;
-        convert_buffer   <= claim ? write_buffer : line_buffer;
-        convert_column   <= column;
-        convert_line_end <= line_end;
+        convert_gain     <= beat_gain;
+        convert_shift    <= beat_shift;
+        convert_buffer   <= beat_buffer;
+        convert_column   <= beat_column;
+        convert_line_end <= beat_line_end;
     end
 
     // gain
@@ -458,11 +486,13 @@ module dms_front (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            beat_valid    <= 1'b0;
             convert_valid <= 1'b0;
             scale_valid   <= 1'b0;
             store_valid   <= 1'b0;
         end else begin
-            convert_valid <= issue;
+            beat_valid    <= issue;
+            convert_valid <= beat_valid;
             scale_valid   <= convert_valid;
             store_valid   <= scale_valid && scale_column[0];
         end

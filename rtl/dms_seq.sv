@@ -19,7 +19,7 @@ module dms_seq (
     input  logic [4:0]   group_shift3,
     input  logic [2:0]   group_res_gain,
     output logic         window_take,
-    output logic         stream_enable,
+    output logic         stream_slot,
     output logic [3:0]   stream_step,
 
     // weight banks
@@ -261,14 +261,12 @@ module dms_seq (
             drive_capture <= 1'b0;
             drive_access  <= 1'b0;
             weight_load   <= 1'b0;
-            stream_enable <= 1'b0;
         end else begin
             drive_valid   <= issue_valid;
             drive_frame   <= issue_frame;
             drive_capture <= issue_capture;
             drive_access  <= issue_access;
             weight_load   <= issue_load;
-            stream_enable <= issue_stream;
         end
     end
 
@@ -280,7 +278,8 @@ module dms_seq (
         weight_pair <= bank_pair;
     end
 
-    assign stream_step = drive_step;
+    assign stream_slot = issue_stream;
+    assign stream_step = issue_step;
 
     // ==================================================================
     // Tile control word and settings

@@ -37,33 +37,33 @@ module dms_window (
     output logic [4:0]   group_shift3,
     output logic [2:0]   group_res_gain,
     input  logic         window_take,
-    input  logic         stream_enable,
+    input  logic         stream_slot,
     input  logic [3:0]   stream_step,
 
     // tiles
     output logic [127:0] win_data
 );
 
-    typedef logic [7:0]  window_t [5][5];
     typedef logic [11:0] sums_t [4];
 
     // ==================================================================
     // Guidance arithmetic
     // ==================================================================
 
-    // Sums of the four 4x4 sub-windows, from shared column sums
-    function automatic sums_t window_sums(input window_t window);
-        logic [9:0]  middle;
-        logic [9:0]  top [5];
-        logic [9:0]  bottom [5];
+    // Column sums over rows 0-3 and rows 1-4
+    function automatic logic [19:0] column_sums(input logic [7:0] row0, input logic [7:0] row1,
+                                                input logic [7:0] row2, input logic [7:0] row3,
+                                                input logic [7:0] row4);
+        logic [9:0] middle;
+        middle = 10'(row1) + 10'(row2) + 10'(row3);
+        return {middle + 10'(row4), middle + 10'(row0)};
+    endfunction
+
+    // Sums of the four 4x4 sub-windows from five column sums
+    function automatic sums_t block_sums(input logic [9:0] top [5], input logic [9:0] bottom [5]);
         logic [11:0] top_inner;
         logic [11:0] bottom_inner;
         sums_t       sums;
-        for (int j = 0; j < 5; j++) begin
-            middle = 10'(window[1][j]) + 10'(window[2][j]) + 10'(window[3][j]);
-            top[j] = middle + 10'(window[0][j]);
-            bottom[j] = middle + 10'(window[4][j]);
-        end
         top_inner = 12'(top[1]) + 12'(top[2]) + 12'(top[3]);
         bottom_inner = 12'(bottom[1]) + 12'(bottom[2]) + 12'(bottom[3]);
         sums[0] = top_inner + 12'(top[0]);
@@ -186,9 +186,11 @@ module dms_window (
 
     logic [2:0]  row_buffer [5];
     logic [2:0]  row_buffer_next [5];
-    logic [1:0]  load_phase;
-    logic        load_left;
-    logic        load_right;
+    logic [3:0]  load_offset;
+    logic        fix_left_first;
+    logic        fix_left_second;
+    logic        fix_right_first;
+    logic        fix_right_second;
     logic [7:0]  load_base;
     logic [2:0]  load_release;
     logic [2:0]  release_next;
@@ -236,9 +238,11 @@ module dms_window (
     always_ff @(posedge context_clk) begin
         for (int i = 0; i < 5; i++)
             row_buffer[i] <= row_buffer_next[i];
-        load_phase   <= walk_phase;
-        load_left    <= walk_block == 6'd0;
-        load_right   <= block_last;
+        load_offset      <= 4'b0001 << walk_phase;
+        fix_left_first   <= walk_block == 6'd0 && walk_phase <= 2'd1;
+        fix_left_second  <= walk_block == 6'd0 && walk_phase == 2'd0;
+        fix_right_first  <= block_last && walk_phase == 2'd3;
+        fix_right_second <= block_last && walk_phase >= 2'd2;
         load_release <= release_next;
         if (walk_phase < 2'd2)
             load_base <= {walk_block, 2'b00} - 8'd1;
@@ -255,19 +259,16 @@ module dms_window (
     // Line-buffer reads
     // ==================================================================
 
+    // A one-hot token per read step follows the word down the pipeline
     logic       reading;
     logic [2:0] read_step;
     logic [5:0] mask_next;
-    logic       memory_valid;
-    logic [2:0] memory_step;
-    logic       request_valid;
-    logic [2:0] request_step;
-    logic       fetch_valid;
-    logic [2:0] fetch_step;
-    logic       sum_valid;
-    logic [2:0] sum_step;
-    logic       guide_valid;
-    logic [2:0] guide_step;
+    logic [5:0] request_token;
+    logic [5:0] memory_token;
+    logic [5:0] fetch_token;
+    logic [5:1] sum_token;
+    logic [5:1] block_token;
+    logic       guide_last;
 
     always_comb begin
         mask_next = 6'd0;
@@ -283,11 +284,12 @@ module dms_window (
             read_step     <= 3'd0;
             read_mask     <= 6'd0;
             release_count <= 3'd0;
-            request_valid <= 1'b0;
-            memory_valid  <= 1'b0;
-            fetch_valid   <= 1'b0;
-            sum_valid     <= 1'b0;
-            guide_valid   <= 1'b0;
+            request_token <= 6'd0;
+            memory_token  <= 6'd0;
+            fetch_token   <= 6'd0;
+            sum_token     <= 5'd0;
+            block_token   <= 5'd0;
+            guide_last    <= 1'b0;
         end else begin
             if (start_load) begin
                 loading   <= 1'b1;
@@ -309,13 +311,17 @@ module dms_window (
             else
                 release_count <= 3'd0;
 
-            request_valid <= reading;
-            memory_valid  <= request_valid;
-            fetch_valid   <= memory_valid;
-            sum_valid     <= fetch_valid;
-            guide_valid   <= sum_valid;
+            if (reading)
+                request_token <= 6'b000001 << read_step;
+            else
+                request_token <= 6'd0;
+            memory_token <= request_token;
+            fetch_token  <= memory_token;
+            sum_token    <= fetch_token[5:1];
+            block_token  <= sum_token;
+            guide_last   <= block_token[5];
 
-            if (guide_valid && guide_step == 3'd5) begin
+            if (guide_last) begin
                 loading      <= 1'b0;
                 window_ready <= 1'b1;
             end else if (window_take) begin
@@ -326,11 +332,6 @@ module dms_window (
 
     always_ff @(posedge clk) begin
         read_address <= load_base + 8'(read_step);
-        request_step <= read_step;
-        memory_step  <= request_step;
-        fetch_step   <= memory_step;
-        sum_step     <= fetch_step;
-        guide_step   <= sum_step;
     end
 
     // ==================================================================
@@ -347,23 +348,16 @@ module dms_window (
     logic         previous_clk;
     logic         shift_clk;
     logic         last_byte_clk;
-    logic         shift_word;
-    logic         last_byte;
-
-    assign shift_word = fetch_valid && fetch_step != 3'd0 && fetch_step != 3'd5;
-    assign last_byte = fetch_valid && fetch_step == 3'd5;
 
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             logic [119:0] pair;
             current_word[i] = read_data[64*row_buffer[i] +: 64];
             pair = {current_word[i][55:0], previous_word[i]};
-            case (load_phase)
-                2'd0:    aligned_word[i] = pair[48 +: 64];
-                2'd1:    aligned_word[i] = pair[56 +: 64];
-                2'd2:    aligned_word[i] = pair[0 +: 64];
-                default: aligned_word[i] = pair[8 +: 64];
-            endcase
+            aligned_word[i] = ({64{load_offset[0]}} & pair[48 +: 64]) |
+                              ({64{load_offset[1]}} & pair[56 +: 64]) |
+                              ({64{load_offset[2]}} & pair[0 +: 64]) |
+                              ({64{load_offset[3]}} & pair[8 +: 64]);
         end
     end
 
@@ -371,13 +365,13 @@ module dms_window (
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             fixed_word[i] = aligned_word[i];
-            if (fetch_step == 3'd1 && load_left && load_phase <= 2'd1)
+            if (fetch_token[1] && fix_left_first)
                 fixed_word[i][7:0] = aligned_word[i][39:32];
-            if (fetch_step == 3'd1 && load_left && load_phase == 2'd0)
+            if (fetch_token[1] && fix_left_second)
                 fixed_word[i][15:8] = aligned_word[i][47:40];
-            if (fetch_step == 3'd4 && load_right && load_phase == 2'd3)
+            if (fetch_token[4] && fix_right_first)
                 fixed_word[i][63:56] = aligned_word[i][31:24];
-            if (load_right && load_phase >= 2'd2)
+            if (fix_right_second)
                 fixed_last[i] = row_word[i][3][39:32];
             else
                 fixed_last[i] = aligned_word[i][7:0];
@@ -386,21 +380,21 @@ module dms_window (
 
     dms_clock_gate u_previous_gate (
         .clk         (clk),
-        .enable      (fetch_valid),
+        .enable      (fetch_token != 6'd0),
         .test_enable (scan_en),
         .gated_clk   (previous_clk)
     );
 
     dms_clock_gate u_shift_gate (
         .clk         (clk),
-        .enable      (shift_word),
+        .enable      (fetch_token[4:1] != 4'd0),
         .test_enable (scan_en),
         .gated_clk   (shift_clk)
     );
 
     dms_clock_gate u_last_byte_gate (
         .clk         (clk),
-        .enable      (last_byte),
+        .enable      (fetch_token[5]),
         .test_enable (scan_en),
         .gated_clk   (last_byte_clk)
     );
@@ -425,52 +419,84 @@ module dms_window (
     end
 
     // ==================================================================
-    // Guidance sums
+    // Column sums
     // ==================================================================
 
-    // Unit even takes tile 2v from the newest word, unit odd takes tile
-    // 2v-1 across the two newest words.
-    window_t     even_window;
-    window_t     odd_window;
+    // The newest word gives eight column sums, and the last four of the
+    // word before are kept for the window that straddles both.
+    logic [9:0] column_top [8];
+    logic [9:0] column_bottom [8];
+    logic [9:0] previous_top [4];
+    logic [9:0] previous_bottom [4];
+    logic       column_clk;
+
+    dms_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (sum_token != 5'd0),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+        for (int j = 0; j < 8; j++) begin
+            logic [7:0] byte_of [5];
+            for (int i = 0; i < 5; i++) begin
+                if (j == 0 && sum_token[5])
+                    byte_of[i] = row_last_byte[i];
+                else
+                    byte_of[i] = row_word[i][3][8*j +: 8];
+            end
+            {column_bottom[j], column_top[j]} <= column_sums(byte_of[0], byte_of[1], byte_of[2], byte_of[3], byte_of[4]);
+        end
+        for (int j = 0; j < 4; j++) begin
+            previous_top[j]    <= column_top[4 + j];
+            previous_bottom[j] <= column_bottom[4 + j];
+        end
+    end
+
+    // ==================================================================
+    // Sub-window sums
+    // ==================================================================
+
+    // Unit even takes tile 2v from columns 0-4 of word v, unit odd takes
+    // tile 2v-1 from columns 4-7 of word v-1 and column 0 of word v.
+    logic [9:0]  even_top [5];
+    logic [9:0]  even_bottom [5];
+    logic [9:0]  odd_top [5];
+    logic [9:0]  odd_bottom [5];
     sums_t       even_sum;
     sums_t       odd_sum;
-    sums_t       even_sum_next;
-    sums_t       odd_sum_next;
     logic        even_valid;
     logic        odd_valid;
     logic [2:0]  guide_word;
     logic        sum_clk;
 
     always_comb begin
-        for (int i = 0; i < 5; i++) begin
-            for (int j = 0; j < 5; j++)
-                even_window[i][j] = row_word[i][3][8*j +: 8];
-            if (sum_step == 3'd5) begin
-                for (int j = 0; j < 4; j++)
-                    odd_window[i][j] = row_word[i][3][32 + 8*j +: 8];
-                odd_window[i][4] = row_last_byte[i];
-            end else begin
-                for (int j = 0; j < 4; j++)
-                    odd_window[i][j] = row_word[i][2][32 + 8*j +: 8];
-                odd_window[i][4] = row_word[i][3][7:0];
-            end
+        for (int j = 0; j < 5; j++) begin
+            even_top[j] = column_top[j];
+            even_bottom[j] = column_bottom[j];
         end
+        for (int j = 0; j < 4; j++) begin
+            odd_top[j] = previous_top[j];
+            odd_bottom[j] = previous_bottom[j];
+        end
+        odd_top[4] = column_top[0];
+        odd_bottom[4] = column_bottom[0];
     end
-
-    assign even_sum_next = window_sums(even_window);
-    assign odd_sum_next = window_sums(odd_window);
 
     dms_clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (sum_valid),
+        .enable      (block_token != 5'd0),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
 
     always_ff @(posedge sum_clk) begin
-        even_sum   <= even_sum_next;
-        odd_sum    <= odd_sum_next;
-        guide_word <= sum_step - 3'd1;
+        even_sum <= block_sums(even_top, even_bottom);
+        odd_sum  <= block_sums(odd_top, odd_bottom);
+        guide_word[0] <= block_token[2] || block_token[4];
+        guide_word[1] <= block_token[3] || block_token[4];
+        guide_word[2] <= block_token[5];
     end
 
     always_ff @(posedge clk) begin
@@ -478,8 +504,8 @@ module dms_window (
             even_valid <= 1'b0;
             odd_valid  <= 1'b0;
         end else begin
-            even_valid <= sum_valid && sum_step != 3'd0 && sum_step != 3'd5;
-            odd_valid  <= sum_valid && sum_step >= 3'd2;
+            even_valid <= block_token[4:1] != 4'd0;
+            odd_valid  <= block_token[5:2] != 4'd0;
         end
     end
 
@@ -495,12 +521,13 @@ module dms_window (
     assign odd_guide = guide_values(odd_sum);
 
     for (genvar t = 0; t < 8; t++) begin : g_guide
-        logic enable;
+        logic        enable;
+        logic [55:0] values;
 
         if (t % 2 == 0) begin : g_even
-            assign enable = guide_valid && even_valid && guide_word == 3'(t / 2);
+            assign enable = even_valid && guide_word == 3'(t / 2);
         end else begin : g_odd
-            assign enable = guide_valid && odd_valid && guide_word == 3'((t + 1) / 2);
+            assign enable = odd_valid && guide_word == 3'((t + 1) / 2);
         end
 
         dms_clock_gate u_gate (
@@ -509,8 +536,6 @@ module dms_window (
             .test_enable (scan_en),
             .gated_clk   (guide_clk[t])
         );
-
-        logic [55:0] values;
 
         always_ff @(posedge guide_clk[t]) begin
             if (t % 2 == 0)
@@ -526,7 +551,9 @@ module dms_window (
 
     logic [263:0] stream_row [5];
     logic [55:0]  stream_guide [8];
+    logic         stream_valid;
     logic         take_clk;
+    logic         select_clk;
     logic         win_clk;
 
     dms_clock_gate u_take_gate (
@@ -549,15 +576,33 @@ module dms_window (
         stream_guide[7] <= g_guide[7].values;
     end
 
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            stream_valid <= 1'b0;
+        else
+            stream_valid <= stream_slot;
+    end
+
+    dms_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (stream_slot),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
     dms_clock_gate u_win_gate (
         .clk         (clk),
-        .enable      (stream_enable),
+        .enable      (stream_valid),
         .test_enable (scan_en),
         .gated_clk   (win_clk)
     );
 
+    // Each tile keeps its own decoded step, so no select net spans the
+    // sixteen-way choice of all eight streams.
     for (genvar t = 0; t < 8; t++) begin : g_stream
         logic [255:0] inputs;
+        logic [15:0]  step_select;
+        logic [15:0]  pair_next;
 
         // inputs 0 to 24 are the window, 25 to 31 the guidance values
         for (genvar n = 0; n < 25; n++) begin : g_sample
@@ -565,8 +610,18 @@ module dms_window (
         end
         assign inputs[255:200] = stream_guide[t];
 
+        always_ff @(posedge select_clk) begin
+            step_select <= 16'd1 << stream_step;
+        end
+
+        always_comb begin
+            pair_next = 16'd0;
+            for (int k = 0; k < 16; k++)
+                pair_next = pair_next | ({16{step_select[k]}} & inputs[16*k +: 16]);
+        end
+
         always_ff @(posedge win_clk) begin
-            win_data[16*t +: 16] <= inputs[16*stream_step +: 16];
+            win_data[16*t +: 16] <= pair_next;
         end
     end
 

@@ -221,7 +221,7 @@ module gorai_dms (
     logic [4:0]   group_shift3;
     logic [2:0]   group_res_gain;
     logic         window_take;
-    logic         stream_enable;
+    logic         stream_slot;
     logic [3:0]   stream_step;
     logic [127:0] win_data;
 
@@ -254,7 +254,7 @@ module gorai_dms (
         .group_shift3   (group_shift3),
         .group_res_gain (group_res_gain),
         .window_take    (window_take),
-        .stream_enable  (stream_enable),
+        .stream_slot    (stream_slot),
         .stream_step    (stream_step),
         .win_data       (win_data)
     );
@@ -294,7 +294,7 @@ module gorai_dms (
         .group_shift3   (group_shift3),
         .group_res_gain (group_res_gain),
         .window_take    (window_take),
-        .stream_enable  (stream_enable),
+        .stream_slot    (stream_slot),
         .stream_step    (stream_step),
         .bank_read      (bank_read),
         .bank_pair      (bank_pair),
