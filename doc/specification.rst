@@ -281,6 +281,19 @@ layer 2. The settings ports (``set_shift1``, ``set_shift2``,
 ``set_shift3``, ``set_res_gain``) are read when each layer's sum is
 requantized, and change only when the sequencer starts row 0 of a frame.
 
+A slot is taken when ``rst_n`` and ``ctl_valid`` are both high at the
+same edge. ``ctl_layer`` = 0 in a valid slot is not used by the
+sequencer, and the tile then changes no output. The four means must
+arrive in valid layer-1 slots of steps 12 to 14. The settings ports are
+read up to three edges after a layer's last slot, so they must hold for
+three cycles after the last layer-3 slot of a frame. The flush period's
+empty slots 24 to 31 cover this.
+
+The tile's data registers (``res_data``, the hidden outputs and the
+pipeline) have no reset. A core reset clears only its control state, so
+``res_data`` keeps its old value through a reset and is unknown after
+power-up until the first group's layer 3 completes.
+
 ``res_data`` changes exactly six rising edges of ``core_clk`` after the
 edge that samples the last layer-3 slot at the tile's inputs, and holds its
 value until the next group's layer 3 completes. Band b is in bits 12b+11 to
