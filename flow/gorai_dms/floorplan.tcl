@@ -1,0 +1,334 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl    Outline, macros, fences, pins and grid of the top
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design gorai_dms
+read_constraints $::env(TOP_FUNC_SDC)
+
+# Scan flip-flops, the first stage of every synchronizer aside. The SRAMs
+# and tiles count as sequential cells, so they are named too.
+source flow/common/scan_swap.tcl
+scan_swap scan_en {*_sync/meta* *u_sram/u_ram u_tile_*}
+
+proc um {value} { return [ord::microns_to_dbu $value] }
+proc snap {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
+
+# ======================================================================
+# Sizes
+# ======================================================================
+
+set tile_master  [[ord::get_db] findMaster dms_tile]
+set line_master  [[ord::get_db] findMaster fakeram_256x64]
+set bank_master  [[ord::get_db] findMaster fakeram_256x128]
+set tile_width   [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height  [ord::dbu_to_microns [$tile_master getHeight]]
+set sram_width   [ord::dbu_to_microns [$line_master getWidth]]
+set line_height  [ord::dbu_to_microns [$line_master getHeight]]
+set bank_height  [ord::dbu_to_microns [$bank_master getHeight]]
+
+set row_height   0.270
+set macro_grid   0.432
+set halo         2.0
+set pin_channel  7.0
+set tile_channel 4.0
+set spine        10.0
+set collector    15.0
+set utilization  0.54
+
+set pair_column  [expr {2 * ($halo + $sram_width) + $pin_channel}]
+set hub_width    [expr {2 * $pair_column}]
+set tiles_x      [snap [expr {$hub_width + 0.5}] $macro_grid]
+set tile_pitch   [snap [expr {$tile_width + $tile_channel}] $macro_grid]
+set tiles_end    [expr {$tiles_x + 3 * $tile_pitch + $tile_width}]
+set die_width    [snap [expr {$tiles_end + $collector}] $macro_grid]
+# place_macro moves a macro by up to one track pitch to put its pins on
+# the tracks, so the north row starts a little below the top edge.
+set die_height   [snap [expr {2 * $tile_height + $spine + 0.1}] $row_height]
+set north_y      [expr {$die_height - $tile_height - 0.1}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "outline %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# ======================================================================
+# Tiles
+# ======================================================================
+
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$tiles_x + $column * $tile_pitch}]
+    place_macro -macro_name u_tile_$column -location [list $x $north_y] -orientation MX
+    place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x 0] -orientation R0
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dms_tile"} { $inst setPlacementStatus FIRM }
+}
+
+# ======================================================================
+# SRAM pair columns
+# ======================================================================
+
+# Each pair faces a shared pin channel: the west SRAM is mirrored (MY)
+# so that its pin edge looks east, the east one stays R0.
+proc place_pair {west east x y} {
+    global sram_width pin_channel halo
+    place_macro -macro_name $west -location [list $x $y] -orientation MY
+    place_macro -macro_name $east -location [list [expr {$x + $sram_width + $pin_channel}] $y] -orientation R0
+    foreach name [list $west $east] {
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    }
+
+    # The halos stand on the outer sides only, the pin channel keeps
+    # its whole width for rows.
+    odb::dbBox_create [[ord::get_db_block] findInst $west] [um $halo] [um $halo] [um 0.5] [um $halo]
+    odb::dbBox_create [[ord::get_db_block] findInst $east] [um 0.5] [um $halo] [um $halo] [um $halo]
+}
+
+proc srams_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+set lines [srams_of fakeram_256x64]
+set banks [srams_of fakeram_256x128]
+if {[llength $lines] != 6 || [llength $banks] != 4} {
+    error "expected 6 line buffers and 4 weight banks, found [llength $lines] and [llength $banks]"
+}
+
+# West column: two line-buffer pairs at the south end; the hub logic
+# takes its spare height in the north.
+set west_x  $halo
+set east_x  [expr {$pair_column + $halo}]
+set level_1 [snap [expr {$line_height + 2 * $halo}] $macro_grid]
+place_pair [lindex $lines 2] [lindex $lines 3] $west_x 0
+place_pair [lindex $lines 4] [lindex $lines 5] $west_x $level_1
+
+# East column: one line-buffer pair, then banks 2 and 3 (phases 8 to
+# 15) and banks 0 and 1 (phases 0 to 7), which meet by the spine's mouth.
+set level_2 [snap [expr {$level_1 + $bank_height + 2 * $halo}] $macro_grid]
+place_pair [lindex $lines 0] [lindex $lines 1] $east_x 0
+place_pair [lindex $banks 2] [lindex $banks 3] $east_x $level_1
+place_pair [lindex $banks 0] [lindex $banks 1] $east_x $level_2
+
+set west_top [expr {$level_1 + $line_height + $halo}]
+set east_top [expr {$level_2 + $bank_height + $halo}]
+
+# ======================================================================
+# Taps
+# ======================================================================
+
+# Rows stop just short of every tile, so that the 4 um channels between
+# tiles keep rows for repeaters. The SRAMs carry their own 2 um halos.
+set row_halo 0.5
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $row_halo -halo_width_y $row_halo
+
+# ======================================================================
+# Fenced regions
+# ======================================================================
+
+# Cell area of each fence's members, from the synthesized netlist
+# Cells of the top module itself join no fence and stand in the strips.
+proc member_of {name} {
+    if {[string match "u_passthru/*stage1*" $name]} { return west_stage }
+    if {[string match "u_passthru/*stage2*" $name]} { return collector }
+    if {[string match "u_collect/*" $name]}         { return collector }
+    if {[string first "/" $name] < 0}               { return strips }
+    return hub
+}
+
+array set member_area {hub 0.0 west_stage 0.0 collector 0.0 strips 0.0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set member_area([member_of [$inst getName]]) [expr {$member_area([member_of [$inst getName]]) + $area}]
+}
+
+# Hub: both pin channels and a box in the north of the west column
+set west_channel [list [expr {$west_x + $sram_width}] 0 [expr {$west_x + $sram_width + $pin_channel}] $west_top]
+set east_channel [list [expr {$east_x + $sram_width}] 0 [expr {$east_x + $sram_width + $pin_channel}] $east_top]
+set channel_area [expr {$pin_channel * ($west_top + $east_top)}]
+set hub_box_area [expr {$member_area(hub) / $utilization - $channel_area}]
+set hub_box_y    [snap [expr {$die_height - $hub_box_area / $pair_column}] $row_height]
+if {$hub_box_y < $west_top} {
+    error [format "hub logic needs %.0f um2 and does not fit over the west SRAMs" $hub_box_area]
+}
+
+# Pass-through stage 1: a strip on the west edge beside the hub box
+# The strip is widened by the end cap that starts every row.
+set endcap_width     [ord::dbu_to_microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+set west_stage_width [snap [expr {$member_area(west_stage) / $utilization / ($die_height - $hub_box_y) + $endcap_width}] 0.054]
+set west_stage_box   [list 0 $hub_box_y $west_stage_width $die_height]
+set hub_box          [list $west_stage_width $hub_box_y $pair_column $die_height]
+
+# Collector and pass-through stage 2: the east column, centred on the spine
+set collector_x      [snap [expr {$tiles_end + 0.5}] 0.054]
+set collector_width  [expr {$die_width - $collector_x}]
+set collector_height [snap [expr {$member_area(collector) / $utilization / $collector_width}] $row_height]
+set collector_y      [snap [expr {($die_height - $collector_height) / 2}] $row_height]
+set collector_box    [list $collector_x $collector_y $die_width [expr {$collector_y + $collector_height}]]
+
+proc create_fence {name boxes pattern} {
+    set block  [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[member_of [$inst getName]] ne $pattern} continue
+        $group addInst $inst
+        incr count
+    }
+    puts [format "fence %-10s %6d cells" $name $count]
+}
+
+create_fence hub        [list $hub_box $west_channel $east_channel] hub
+create_fence west_stage [list $west_stage_box] west_stage
+create_fence collector  [list $collector_box] collector
+
+# Repeater strips: open rows in the middle of the spine and of every
+# channel between tiles, for the buffers of the long buses.
+set spine_strip  2.7
+set channel_strip 1.08
+set spine_y      [snap [expr {$die_height / 2 - $spine_strip / 2}] $row_height]
+set strips [list [list $tiles_x $spine_y $collector_x [expr {$spine_y + $spine_strip}]]]
+for {set column 0} {$column < 3} {incr column} {
+    set x [snap [expr {$tiles_x + $column * $tile_pitch + $tile_width + ($tile_pitch - $tile_width - $channel_strip) / 2}] 0.054]
+    lappend strips [list $x 0 [expr {$x + $channel_strip}] $tile_height]
+    lappend strips [list $x $north_y [expr {$x + $channel_strip}] $die_height]
+}
+
+# The placement stage hands new buffers to the fences, and needs the
+# strips for that.
+odb::dbStringProperty_create [ord::get_db_block] repeater_strips $strips
+
+# ======================================================================
+# Placement blockages
+# ======================================================================
+
+# Every free spot outside the fences and strips is blocked, so that the
+# top's logic stays packed at its planned density and the rest of the
+# area stays for routing.
+set open_boxes [concat [list $hub_box $west_channel $east_channel $west_stage_box $collector_box] $strips]
+
+# Macros hold no rows, so they need no blockage, and the global placer
+# would count a blockage on top of a macro twice.
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+set kept_boxes [concat $open_boxes $macro_boxes]
+
+set xs [list 0 $die_width]
+set ys [list 0 $die_height]
+foreach box $kept_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs [expr {max(0.0, min($die_width, $x0))}] [expr {max(0.0, min($die_width, $x1))}]
+    lappend ys [expr {max(0.0, min($die_height, $y0))}] [expr {max(0.0, min($die_height, $y1))}]
+}
+set xs [lsort -real -unique $xs]
+set ys [lsort -real -unique $ys]
+set blocked_area 0.0
+for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set y0 [lindex $ys $j]
+    set y1 [lindex $ys [expr {$j + 1}]]
+    set start ""
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+        set x [lindex $xs $i]
+        set open 1
+        if {$i < [llength $xs] - 1} {
+            set xc [expr {($x + [lindex $xs [expr {$i + 1}]]) / 2}]
+            set yc [expr {($y0 + $y1) / 2}]
+            set open 0
+            foreach box $kept_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$xc > $bx0 && $xc < $bx1 && $yc > $by0 && $yc < $by1} { set open 1; break }
+            }
+        }
+        if {!$open && $start eq ""} { set start $x }
+        if {$open && $start ne ""} {
+            odb::dbBlockage_create [ord::get_db_block] [um $start] [um $y0] [um $x] [um $y1]
+            set blocked_area [expr {$blocked_area + ($x - $start) * ($y1 - $y0)}]
+            set start ""
+        }
+    }
+}
+
+set fenced_area 0.0
+foreach box $open_boxes {
+    lassign $box x0 y0 x1 y1
+    set fenced_area [expr {$fenced_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set cell_area [expr {$member_area(hub) + $member_area(west_stage) + $member_area(collector) + $member_area(strips)}]
+puts [format "top cells %.0f um2 in %.0f um2 of fences and strips (%.1f%%), %.0f um2 blocked" \
+    $cell_area $fenced_area [expr {100 * $cell_area / $fenced_area}] $blocked_area]
+foreach name {hub west_stage collector strips} {
+    puts [format "  %-10s %7.1f um2 of cells" $name $member_area($name)]
+}
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+proc bus {name width} {
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} { lappend names "$name\[$bit\]" }
+    return $names
+}
+
+# The pass-through is split by row: bits 0 to 127 cross over the north
+# tiles, bits 128 to 255 over the south tiles.
+set west_low  [expr {$hub_box_y + 2}]
+set west_mid  [expr {($hub_box_y + $die_height) / 2}]
+set north_pt_in  [concat pt_in_valid [lrange [bus pt_in_data 256] 0 127]]
+set south_pt_in  [lrange [bus pt_in_data 256] 128 255]
+set mosaic       [concat mos_valid mos_ready mos_sof mos_eol [bus mos_data 48]]
+set_io_pin_constraint -region left:[expr {$west_mid + 6}]-[expr {$die_height - 2}] -pin_names $north_pt_in
+set_io_pin_constraint -region left:[expr {$west_mid - 6}]-[expr {$west_mid + 6}] -pin_names $mosaic
+set_io_pin_constraint -region left:$west_low-[expr {$west_mid - 6}] -pin_names $south_pt_in
+
+set north_pt_out [concat pt_out_valid [lrange [bus pt_out_data 256] 0 127]]
+set south_pt_out [lrange [bus pt_out_data 256] 128 255]
+set band         [concat band_valid band_ready [bus band_data 192] [bus band_row 11] [bus band_col 11]]
+set spine_top    [expr {$north_y - 1}]
+set spine_bottom [expr {$tile_height + 1}]
+set_io_pin_constraint -region right:[expr {$north_y + 20}]-[expr {$die_height - 5}] -pin_names $north_pt_out
+set_io_pin_constraint -region right:[expr {$tile_height - 40}]-[expr {$north_y + 20}] -pin_names $band
+set_io_pin_constraint -region right:5-[expr {$tile_height - 40}] -pin_names $south_pt_out
+
+set register_port [concat cfg_req cfg_we cfg_ack [bus cfg_addr 16] [bus cfg_wdata 32] [bus cfg_rdata 32]]
+set_io_pin_constraint -region top:2-[expr {$pair_column - 2}] -pin_names $register_port
+set_io_pin_constraint -region top:[expr {$pair_column}]-[expr {$hub_width}] \
+    -pin_names {core_clk cfg_clk core_rst_n cfg_rst_n}
+
+set scan [concat scan_en [bus scan_in 21] [bus scan_out 21]]
+set_io_pin_constraint -region bottom:2-[expr {$hub_width - 2}] -pin_names $scan
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+if {[file exists [file dirname [info script]]/pdn.tcl]} {
+    source [file dirname [info script]]/pdn.tcl
+}
+
+write_def $build/2_floorplan.def
+write_db $build/2_floorplan.odb
