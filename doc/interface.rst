@@ -116,7 +116,8 @@ section 4. The staging register is cleared by a core reset.
 synchronizer, and address, data and write enable are captured on
 ``core_clk`` as qualified data while the request is held. The acknowledge
 returns through a two-flop synchronizer, and ``cfg_ack`` and ``cfg_rdata``
-come from ``cfg_clk`` registers. With both clocks running and no reset,
+come from ``cfg_clk`` registers. ``cfg_rdata`` holds until the next
+read completes, so after a write it keeps the data of the last read. With both clocks running and no reset,
 ``cfg_ack`` rises at most 6 ``cfg_clk`` cycles after ``cfg_req`` is
 sampled high for a settings access, and at most 8 for a weight access.
 ``cfg_ack`` falls at most 4 ``cfg_clk`` cycles after ``cfg_req`` is
@@ -127,7 +128,12 @@ sampled low.
 
 The following table gives the latency of each port to a reset, in rising
 edges of the port's own clock counted from the pin's change. The first
-edge counted is the first one after the change.
+edge counted is the first one after the change. A port is closed at the
+latest from the edge given, and open again at the latest from the edge
+given. The cfg port samples ``cfg_req`` again from edge 3 after
+``cfg_rst_n`` rises and holds such a request until the core half of the
+bridge leaves its reset, one ``cfg_clk`` cycle and two to three
+``core_clk`` cycles later.
 
 ===================  ==========  ====================  ========================
 port                 reset       closed from edge      open again from edge
@@ -163,7 +169,12 @@ status event and clear in one cycle        the event wins
 request pending when a core reset starts   performed again after the core reset ends, then
                                            acknowledged; the staging register is cleared
 write acknowledged before a core reset     a settings write is cleared by the reset like
-                                           every setting; a committed weight word stays
-request pending when a cfg reset starts    dropped without acknowledge; the master must
-                                           raise it again after the reset
+                                           every setting; a committed weight word stays.
+                                           A ``core_rst_n`` fall up to 29 ns before
+                                           ``cfg_ack`` rises can clear the acknowledged
+                                           write; an earlier fall holds the write until
+                                           the reset ends
+request pending when a cfg reset starts    dropped without acknowledge, though the core
+                                           half may already have performed it; the
+                                           master must raise it again after the reset
 =========================================  ================================================
