@@ -450,37 +450,92 @@ module dms_front (
         convert_line_end <= beat_line_end;
     end
 
-    // gain
-    dms_clock_gate u_scale_gate (
+    // gain, as two partial products and their sum
+    logic        partial_valid;
+    logic [2:0]  partial_buffer;
+    logic [8:0]  partial_column;
+    logic        partial_line_end;
+    logic [15:0] partial_low [4];
+    logic [15:0] partial_high [4];
+    logic [3:0]  partial_shift;
+    logic        partial_clk;
+
+    dms_clock_gate u_partial_gate (
         .clk         (clk),
         .enable      (convert_valid),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+        for (int s = 0; s < 4; s++) begin
+            partial_low[s]  <= convert_level[s] * convert_gain[3:0];
+            partial_high[s] <= convert_level[s] * convert_gain[7:4];
+        end
+        partial_shift    <= convert_shift;
+        partial_buffer   <= convert_buffer;
+        partial_column   <= convert_column;
+        partial_line_end <= convert_line_end;
+    end
+
+    dms_clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (partial_valid),
         .test_enable (scan_en),
         .gated_clk   (scale_clk)
     );
 
     always_ff @(posedge scale_clk) begin
         for (int s = 0; s < 4; s++)
-            scale_product[s] <= convert_level[s] * convert_gain;
-        scale_shift    <= convert_shift;
-        scale_buffer   <= convert_buffer;
-        scale_column   <= convert_column;
-        scale_line_end <= convert_line_end;
+            scale_product[s] <= 20'(partial_low[s]) + {partial_high[s], 4'd0};
+        scale_shift    <= partial_shift;
+        scale_buffer   <= partial_buffer;
+        scale_column   <= partial_column;
+        scale_line_end <= partial_line_end;
     end
 
-    // rounding shift and saturation
+    // shift by one place less than S, so that rounding is a carry in
+    logic        shift_valid;
+    logic [2:0]  shift_buffer;
+    logic [8:0]  shift_column;
+    logic        shift_line_end;
+    logic [19:0] shift_value [4];
+    logic        shift_round;
+    logic        shift_clk;
+
+    dms_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (scale_valid),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+        for (int s = 0; s < 4; s++) begin
+            if (scale_shift == 4'd0)
+                shift_value[s] <= scale_product[s];
+            else
+                shift_value[s] <= scale_product[s] >> (scale_shift - 4'd1);
+        end
+        shift_round    <= scale_shift != 4'd0;
+        shift_buffer   <= scale_buffer;
+        shift_column   <= scale_column;
+        shift_line_end <= scale_line_end;
+    end
+
+    // rounding and saturation
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            logic [20:0] rounded;
-            logic [20:0] shifted;
-            if (scale_shift == 4'd0)
-                rounded = {1'b0, scale_product[s]};
-            else
-                rounded = {1'b0, scale_product[s]} + (21'd1 << (scale_shift - 4'd1));
-            shifted = rounded >> scale_shift;
-            if (shifted > 21'd255)
+            logic [8:0] rounded;
+            rounded = {1'b0, shift_value[s][8:1]} + 9'(shift_value[s][0]);
+            if (!shift_round && shift_value[s][19:8] != 12'd0)
+                sample_out[s] = 8'd255;
+            else if (!shift_round)
+                sample_out[s] = shift_value[s][7:0];
+            else if (shift_value[s][19:9] != 11'd0 || rounded[8])
                 sample_out[s] = 8'd255;
             else
-                sample_out[s] = shifted[7:0];
+                sample_out[s] = rounded[7:0];
         end
     end
 
@@ -488,13 +543,17 @@ module dms_front (
         if (!rst_n) begin
             beat_valid    <= 1'b0;
             convert_valid <= 1'b0;
+            partial_valid <= 1'b0;
             scale_valid   <= 1'b0;
+            shift_valid   <= 1'b0;
             store_valid   <= 1'b0;
         end else begin
             beat_valid    <= issue;
             convert_valid <= beat_valid;
-            scale_valid   <= convert_valid;
-            store_valid   <= scale_valid && scale_column[0];
+            partial_valid <= convert_valid;
+            scale_valid   <= partial_valid;
+            shift_valid   <= scale_valid;
+            store_valid   <= shift_valid && shift_column[0];
         end
     end
 
@@ -504,7 +563,7 @@ module dms_front (
 
     dms_clock_gate u_low_half_gate (
         .clk         (clk),
-        .enable      (scale_valid && !scale_column[0]),
+        .enable      (shift_valid && !shift_column[0]),
         .test_enable (scan_en),
         .gated_clk   (low_half_clk)
     );
@@ -515,16 +574,16 @@ module dms_front (
 
     dms_clock_gate u_store_gate (
         .clk         (clk),
-        .enable      (scale_valid && scale_column[0]),
+        .enable      (shift_valid && shift_column[0]),
         .test_enable (scan_en),
         .gated_clk   (store_clk)
     );
 
     always_ff @(posedge store_clk) begin
         store_data     <= {sample_out[3], sample_out[2], sample_out[1], sample_out[0], low_half};
-        store_buffer   <= scale_buffer;
-        store_address  <= scale_column[8:1];
-        store_line_end <= scale_line_end;
+        store_buffer   <= shift_buffer;
+        store_address  <= shift_column[8:1];
+        store_line_end <= shift_line_end;
     end
 
     // ==================================================================

@@ -50,27 +50,33 @@ module dms_window (
     // Guidance arithmetic
     // ==================================================================
 
-    // Column sums over rows 0-3 and rows 1-4
+    // Column sums over rows 0-3 and rows 1-4, each one carry-save sum
     function automatic logic [19:0] column_sums(input logic [7:0] row0, input logic [7:0] row1,
                                                 input logic [7:0] row2, input logic [7:0] row3,
                                                 input logic [7:0] row4);
-        logic [9:0] middle;
-        middle = 10'(row1) + 10'(row2) + 10'(row3);
-        return {middle + 10'(row4), middle + 10'(row0)};
+        logic [9:0] top;
+        logic [9:0] bottom;
+        top = 10'(row0) + 10'(row1) + 10'(row2) + 10'(row3);
+        bottom = 10'(row1) + 10'(row2) + 10'(row3) + 10'(row4);
+        return {bottom, top};
     endfunction
 
     // Sums of the four 4x4 sub-windows from five column sums
     function automatic sums_t block_sums(input logic [9:0] top [5], input logic [9:0] bottom [5]);
-        logic [11:0] top_inner;
-        logic [11:0] bottom_inner;
-        sums_t       sums;
-        top_inner = 12'(top[1]) + 12'(top[2]) + 12'(top[3]);
-        bottom_inner = 12'(bottom[1]) + 12'(bottom[2]) + 12'(bottom[3]);
-        sums[0] = top_inner + 12'(top[0]);
-        sums[1] = top_inner + 12'(top[4]);
-        sums[2] = bottom_inner + 12'(bottom[0]);
-        sums[3] = bottom_inner + 12'(bottom[4]);
+        sums_t sums;
+        sums[0] = 12'(top[0]) + 12'(top[1]) + 12'(top[2]) + 12'(top[3]);
+        sums[1] = 12'(top[1]) + 12'(top[2]) + 12'(top[3]) + 12'(top[4]);
+        sums[2] = 12'(bottom[0]) + 12'(bottom[1]) + 12'(bottom[2]) + 12'(bottom[3]);
+        sums[3] = 12'(bottom[1]) + 12'(bottom[2]) + 12'(bottom[3]) + 12'(bottom[4]);
         return sums;
+    endfunction
+
+    // Rounded means of the four sub-windows
+    function automatic logic [31:0] window_means(input sums_t sums);
+        logic [31:0] means;
+        for (int m = 0; m < 4; m++)
+            means[8*m +: 8] = 8'((sums[m] + 12'd8) >> 4);
+        return means;
     endfunction
 
     function automatic logic [7:0] saturate(input logic signed [10:0] value);
@@ -82,22 +88,21 @@ module dms_window (
             return value[7:0];
     endfunction
 
-    // Rounded means, then the three halved differences
-    function automatic logic [55:0] guide_values(input sums_t sums);
+    // The means, then the three halved differences
+    function automatic logic [55:0] guide_values(input logic [31:0] means);
         logic [7:0]         mean [4];
         logic signed [10:0] horizontal;
         logic signed [10:0] vertical;
         logic signed [10:0] diagonal;
-        for (int m = 0; m < 4; m++) begin
-            mean[m] = 8'((sums[m] + 12'd8) >> 4);
-        end
+        for (int m = 0; m < 4; m++)
+            mean[m] = means[8*m +: 8];
         horizontal = $signed(11'(mean[1]) + 11'(mean[3]) - 11'(mean[0]) - 11'(mean[2]));
         vertical = $signed(11'(mean[2]) + 11'(mean[3]) - 11'(mean[0]) - 11'(mean[1]));
         diagonal = $signed(11'(mean[0]) + 11'(mean[3]) - 11'(mean[1]) - 11'(mean[2]));
         horizontal = horizontal >>> 1;
         vertical = vertical >>> 1;
         diagonal = diagonal >>> 1;
-        return {saturate(diagonal), saturate(vertical), saturate(horizontal), mean[3], mean[2], mean[1], mean[0]};
+        return {saturate(diagonal), saturate(vertical), saturate(horizontal), means};
     endfunction
 
     // ==================================================================
@@ -184,7 +189,7 @@ module dms_window (
     // Load context
     // ==================================================================
 
-    logic [2:0]  row_buffer [5];
+    logic [5:0]  row_select [5];
     logic [2:0]  row_buffer_next [5];
     logic [3:0]  load_offset;
     logic        fix_left_first;
@@ -237,7 +242,7 @@ module dms_window (
 
     always_ff @(posedge context_clk) begin
         for (int i = 0; i < 5; i++)
-            row_buffer[i] <= row_buffer_next[i];
+            row_select[i] <= 6'b000001 << row_buffer_next[i];
         load_offset      <= 4'b0001 << walk_phase;
         fix_left_first   <= walk_block == 6'd0 && walk_phase <= 2'd1;
         fix_left_second  <= walk_block == 6'd0 && walk_phase == 2'd0;
@@ -268,12 +273,13 @@ module dms_window (
     logic [5:0] fetch_token;
     logic [5:1] sum_token;
     logic [5:1] block_token;
+    logic       mean_last;
     logic       guide_last;
 
     always_comb begin
         mask_next = 6'd0;
         for (int i = 0; i < 5; i++)
-            mask_next[row_buffer[i]] = 1'b1;
+            mask_next = mask_next | row_select[i];
     end
 
     always_ff @(posedge clk) begin
@@ -289,6 +295,7 @@ module dms_window (
             fetch_token   <= 6'd0;
             sum_token     <= 5'd0;
             block_token   <= 5'd0;
+            mean_last     <= 1'b0;
             guide_last    <= 1'b0;
         end else begin
             if (start_load) begin
@@ -319,7 +326,8 @@ module dms_window (
             fetch_token  <= memory_token;
             sum_token    <= fetch_token[5:1];
             block_token  <= sum_token;
-            guide_last   <= block_token[5];
+            mean_last    <= block_token[5];
+            guide_last   <= mean_last;
 
             if (guide_last) begin
                 loading      <= 1'b0;
@@ -352,7 +360,9 @@ module dms_window (
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             logic [119:0] pair;
-            current_word[i] = read_data[64*row_buffer[i] +: 64];
+            current_word[i] = 64'd0;
+            for (int b = 0; b < 6; b++)
+                current_word[i] = current_word[i] | ({64{row_select[i][b]}} & read_data[64*b +: 64]);
             pair = {current_word[i][55:0], previous_word[i]};
             aligned_word[i] = ({64{load_offset[0]}} & pair[48 +: 64]) |
                               ({64{load_offset[1]}} & pair[56 +: 64]) |
@@ -513,21 +523,50 @@ module dms_window (
     // Guidance values
     // ==================================================================
 
+    logic [31:0] even_means;
+    logic [31:0] odd_means;
+    logic        even_mean_valid;
+    logic        odd_mean_valid;
+    logic [2:0]  mean_word;
+    logic        mean_clk;
     logic [55:0] even_guide;
     logic [55:0] odd_guide;
     logic [7:0]  guide_clk;
 
-    assign even_guide = guide_values(even_sum);
-    assign odd_guide = guide_values(odd_sum);
+    dms_clock_gate u_mean_gate (
+        .clk         (clk),
+        .enable      (even_valid || odd_valid),
+        .test_enable (scan_en),
+        .gated_clk   (mean_clk)
+    );
+
+    always_ff @(posedge mean_clk) begin
+        even_means <= window_means(even_sum);
+        odd_means  <= window_means(odd_sum);
+        mean_word  <= guide_word;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            even_mean_valid <= 1'b0;
+            odd_mean_valid  <= 1'b0;
+        end else begin
+            even_mean_valid <= even_valid;
+            odd_mean_valid  <= odd_valid;
+        end
+    end
+
+    assign even_guide = guide_values(even_means);
+    assign odd_guide = guide_values(odd_means);
 
     for (genvar t = 0; t < 8; t++) begin : g_guide
         logic        enable;
         logic [55:0] values;
 
         if (t % 2 == 0) begin : g_even
-            assign enable = even_valid && guide_word == 3'(t / 2);
+            assign enable = even_mean_valid && mean_word == 3'(t / 2);
         end else begin : g_odd
-            assign enable = odd_valid && guide_word == 3'((t + 1) / 2);
+            assign enable = odd_mean_valid && mean_word == 3'((t + 1) / 2);
         end
 
         dms_clock_gate u_gate (
