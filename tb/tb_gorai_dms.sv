@@ -35,7 +35,7 @@ module tb_gorai_dms;
     localparam int  ACK_FALL_CYCLES    = 4;
     localparam int  CFG_TIMEOUT_CYCLES = 400;
     localparam real CFG_PERIOD_NS      = 10.0;
-    localparam real LOAD_PERIOD_NS     = 2.0;
+    localparam real LOAD_PERIOD_NS     = 1.0;
     localparam real RESET_MIN_NS       = 40.0;
 
     // Reset latencies at the ports, in edges of the port's clock
@@ -161,6 +161,7 @@ module tb_gorai_dms;
     int     band_index = 0;
     longint band_checked = 0;
     longint band_prefix_checked = 0;
+    longint band_mismatches = 0;
     longint band_first_cycle = -1;
     longint band_last_cycle = -1;
     realtime band_first_time = 0;
@@ -171,6 +172,7 @@ module tb_gorai_dms;
     real     core_high_ns = 0.473;
     real     core_low_ns = 0.474;
     real     cfg_period_ns = LOAD_PERIOD_NS;
+    real     load_period_ns = LOAD_PERIOD_NS;
     longint  core_cycle = 0;
     longint  cfg_cycle = 0;
     realtime cfg_posedge_time = 0;
@@ -190,6 +192,9 @@ module tb_gorai_dms;
     realtime cfg_last_req_time = 0;
     longint  cfg_last_ack_edge = 0;
     longint  cfg_accesses = 0;
+    longint  setting_ack_max = 0;
+    longint  weight_ack_max = 0;
+    longint  ack_fall_max = 0;
 
     // Monitors
     bit      x_check_core = 1'b0;
@@ -205,7 +210,7 @@ module tb_gorai_dms;
     function automatic void fail(input string message);
         error_count++;
         $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, message, core_cycle, $realtime);
-        if (error_count >= 20) begin
+        if (error_count - band_mismatches >= 20) begin
             $display("BENCH FAIL %s: too many errors", test_name);
             $finish;
         end
@@ -213,8 +218,10 @@ module tb_gorai_dms;
 
     task automatic finish_run();
         $display("FIGURE cycles %0d", core_cycle);
-        $display("run %s: %0d band beats checked, %0d before resets, %0d pass-through cycles, %0d register accesses",
-                 test_name, band_checked, band_prefix_checked, pt_checked, cfg_accesses);
+        $display("run %s: %0d band beats checked, %0d before resets, %0d mismatching, %0d pass-through cycles, %0d register accesses",
+                 test_name, band_checked, band_prefix_checked, band_mismatches, pt_checked, cfg_accesses);
+        $display("run %s: longest cfg_ack latency %0d cycles for settings, %0d for weights, %0d to fall",
+                 test_name, setting_ack_max, weight_ack_max, ack_fall_max);
         if (error_count != 0)
             $display("BENCH FAIL %s: %0d errors", test_name, error_count);
         else
@@ -496,6 +503,10 @@ module tb_gorai_dms;
                 core_rst_rise_time < cfg_last_req_time - 50.0;
         if (acked && quiet) begin
             bound = addr[15] ? WEIGHT_ACK_CYCLES : SETTING_ACK_CYCLES;
+            if (addr[15] && ack_edge - req_edge > weight_ack_max)
+                weight_ack_max = ack_edge - req_edge;
+            if (!addr[15] && ack_edge - req_edge > setting_ack_max)
+                setting_ack_max = ack_edge - req_edge;
             if (ack_edge - req_edge > bound)
                 fail($sformatf("cfg_ack for 0x%04h rose %0d cfg_clk cycles after the request was sampled, bound %0d",
                                addr, ack_edge - req_edge, bound));
@@ -519,6 +530,8 @@ module tb_gorai_dms;
                 end
                 @(negedge cfg_clk);
             end
+            if (cfg_rst_n && quiet && cfg_cycle - fall_edge > ack_fall_max)
+                ack_fall_max = cfg_cycle - fall_edge;
             if (cfg_rst_n && quiet && cfg_cycle - fall_edge > ACK_FALL_CYCLES)
                 fail($sformatf("cfg_ack for 0x%04h fell %0d cfg_clk cycles after the request fell, bound %0d",
                                addr, cfg_cycle - fall_edge, ACK_FALL_CYCLES));
@@ -599,7 +612,7 @@ module tb_gorai_dms;
         longint  cycles;
         start = $realtime;
         cycles = core_cycle;
-        set_cfg_period(LOAD_PERIOD_NS);
+        set_cfg_period(load_period_ns);
         write_case_registers(1'b0);
         set_cfg_period(CFG_PERIOD_NS);
         $display("case %s: registers loaded in %0d core cycles", case_name, core_cycle - cycles);
@@ -723,8 +736,12 @@ module tb_gorai_dms;
             for (int b = 0; b < 16; b++)
                 if (band_data[12 * b +: 12] !== expected[12 * b +: 12])
                     bands = {bands, $sformatf(" band%0d 0x%03h/0x%03h", b, band_data[12 * b +: 12], expected[12 * b +: 12])};
-            fail($sformatf("beat %0d: got row %0d col %0d, expected row %0d col %0d;%s",
-                           band_index, band_row, band_col, row, col, bands));
+            band_mismatches++;
+            if (band_mismatches <= 5)
+                fail($sformatf("beat %0d: got row %0d col %0d, expected row %0d col %0d;%s",
+                               band_index, band_row, band_col, row, col, bands));
+            else
+                error_count++;
         end
     endtask
 
@@ -968,7 +985,8 @@ module tb_gorai_dms;
     // Runs: functional cases, back-pressure, edges, back to back, idle
     // ==================================================================
 
-    task automatic test_case_run(input string default_case, input int pace, input int ready, input longint quiet);
+    task automatic test_case_run(input string default_case, input int pace, input int ready, input longint quiet,
+                                 input bit mid_frame_writes);
         pace_mode = pace;
         ready_mode = ready;
         pt_mode = PT_RANDOM;
@@ -976,6 +994,15 @@ module tb_gorai_dms;
         initial_reset();
         load_case_registers();
         start_stream();
+
+        // Settings written in mid-frame must not touch the frame in flight
+        if (mid_frame_writes) begin
+            wait (stream_sof_beats > 0);
+            for (int i = 1; i <= 5; i++)
+                cfg_write(16'(i), 32'($urandom));
+            check_settings("mid-frame settings");
+        end
+
         wait_case_done(400_000, quiet);
         check_status(status_expected, case_name);
     endtask
@@ -1037,11 +1064,12 @@ module tb_gorai_dms;
         logic [127:0] saved;
         int          word;
         int          checked;
+        int          offset;
 
         pace_mode = PACE_FULL;
         ready_mode = READY_RANDOM;
         pt_mode = PT_RANDOM;
-        load_case(case_name == "" ? "small" : case_name);
+        load_case(case_name == "" ? "regs" : case_name);
         initial_reset();
         set_cfg_period(CFG_PERIOD_NS);
 
@@ -1080,40 +1108,36 @@ module tb_gorai_dms;
         end
         check_settings("after writes to unmapped addresses");
 
-        // Case weights and settings, read back
-        set_cfg_period(LOAD_PERIOD_NS);
-        write_case_registers(1'b0);
+        // Case settings and every eighth weight word, read back. The words
+        // cover all banks and phases, and a full load is left to the runs
+        // that check frames.
+        offset = $urandom_range(0, 7);
+        set_cfg_period(load_period_ns);
         checked = 0;
         for (int i = 0; i < regs_count; i++) begin
-            if (!regs_mem[i][47])
-                continue;
             address = regs_mem[i][47:32];
+            if (address[15] && address[4:2] != 3'(offset))
+                continue;
+            cfg_write(address, regs_mem[i][31:0]);
+        end
+        for (int i = 0; i < regs_count; i++) begin
+            address = regs_mem[i][47:32];
+            if (!address[15] || address[4:2] != 3'(offset))
+                continue;
             check_read(address, weight_model[int'(address[11:2])][32 * address[1:0] +: 32], "weight read-back");
             checked++;
         end
         set_cfg_period(CFG_PERIOD_NS);
         check_settings("case settings");
         $display("run regs: %0d weight quarters read back", checked);
-        if (checked == 0)
-            fail("case has no weight writes");
-
-        // Settings written in mid-frame must not touch the frame in flight
-        start_stream();
-        wait (stream_sof_beats > 0);
-        for (int i = 1; i <= 5; i++)
-            cfg_write(16'(i), 32'($urandom));
-        check_settings("mid-frame settings");
-        wait_case_done(400_000, 200);
-        check_status(status_expected, case_name);
+        if (checked < 512)
+            fail($sformatf("only %0d weight quarters read back", checked));
 
         // Staging: quarters 0 to 2 from other words, commit on quarter 3,
         // and neither a partial write nor an unmapped alias reaches a bank.
-        word = $urandom_range(0, 1023);
+        word = 8 * $urandom_range(0, 127) + offset;
         address = 16'h8000 + 16'(word * 4);
-        for (int q = 0; q < 4; q++) begin
-            cfg_read(address + 16'(q), data);
-            saved[32 * q +: 32] = data;
-        end
+        saved = weight_model[word];
         cfg_write(16'h8000 + 16'(((word + 1) % 1024) * 4) + 16'd0, 32'h1111_0000 ^ 32'($urandom));
         cfg_write(16'h8000 + 16'(((word + 7) % 1024) * 4) + 16'd1, 32'h2222_0000 ^ 32'($urandom));
         cfg_write(address + 16'd2, 32'h3333_0000 ^ 32'($urandom));
@@ -1387,6 +1411,8 @@ module tb_gorai_dms;
             wait_core_cycles(MOS_OPEN_EDGE + 2);
             reset_settings_model();
             cfg_read(ADDR_BLACK, value);
+            $display("offset %0d: acknowledged %0.1f ns after the core reset fell, BLACK 0x%03h", k,
+                     ack_time - fall_time, value);
             if (ack_time < fall_time) begin
                 if (value !== 32'h0)
                     fail($sformatf("offset %0d: write acknowledged before the core reset survived it (0x%08h)", k, value));
@@ -1458,6 +1484,8 @@ module tb_gorai_dms;
             test_name = "workload";
         if (!$value$plusargs("case=%s", case_name))
             case_name = "";
+        if (!$value$plusargs("load_ns=%f", load_period_ns))
+            load_period_ns = LOAD_PERIOD_NS;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
@@ -1466,14 +1494,14 @@ module tb_gorai_dms;
 
         case (test_name)
             "workload":   test_workload();
-            "func":       test_case_run("small", PACE_FULL, READY_HIGH, 200);
-            "stalls":     test_case_run("b2b", PACE_GAPS, READY_RANDOM, 200);
+            "func":       test_case_run("small", PACE_FULL, READY_HIGH, 200, 1'b1);
+            "stalls":     test_case_run("b2b", PACE_GAPS, READY_RANDOM, 200, 1'b0);
             "edges": begin
-                test_case_run("edges", PACE_GAPS, READY_HIGH, 200);
+                test_case_run("edges", PACE_GAPS, READY_HIGH, 200, 1'b0);
                 clear_status_bits();
             end
-            "b2b":        test_case_run("b2b", PACE_FULL, READY_HIGH, 200);
-            "idle":       test_case_run("idle", PACE_FULL, READY_HIGH, 5000);
+            "b2b":        test_case_run("b2b", PACE_FULL, READY_HIGH, 200, 1'b0);
+            "idle":       test_case_run("idle", PACE_FULL, READY_HIGH, 5000, 1'b0);
             "sensor":     test_sensor();
             "regs":       test_regs();
             "core_reset": test_core_reset();
@@ -1482,7 +1510,7 @@ module tb_gorai_dms;
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
-        if (band_checked == 0 && test_name != "")
+        if (band_checked == 0 && test_name != "regs")
             fail("no band beat was checked");
         finish_run();
     end
