@@ -277,8 +277,10 @@ module dms_front (
         end
     end
 
-    // The first beat of a frame is never the last of its line (W >= 64)
-    assign line_end = issue && !start_frame && column_at_end;
+    // The last beat of a line never needs a buffer or a new frame, so the
+    // line end is decoded without waiting for the issue decision.
+    assign line_end = column_at_end &&
+                      (pad_mode || fill_mode || (head_valid && !head_sof && !dropping && frame_open));
 
     assign line_claim = claim;
 
