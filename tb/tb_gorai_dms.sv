@@ -1007,6 +1007,17 @@ module tb_gorai_dms;
         check_status(status_expected, case_name);
     endtask
 
+    // Full rate first, then the same stream with gaps and back-pressure
+    task automatic test_b2b();
+        test_case_run("b2b", PACE_FULL, READY_HIGH, 200, 1'b0);
+        pace_mode = PACE_GAPS;
+        ready_mode = READY_RANDOM;
+        write_case_registers(1'b1);
+        start_stream();
+        wait_case_done(400_000, 200);
+        check_status(status_expected, {case_name, " with gaps and back-pressure"});
+    endtask
+
     // Each sticky bit clears alone on a write of one, and a zero clears nothing
     task automatic clear_status_bits();
         logic [31:0] remaining;
@@ -1209,7 +1220,7 @@ module tb_gorai_dms;
             model_write(addr, data);
     endtask
 
-    task automatic test_core_reset();
+    task automatic test_core_reset(input bit load);
         longint       midpoint;
         logic [15:0]  address;
         int           word;
@@ -1217,9 +1228,11 @@ module tb_gorai_dms;
         pace_mode = PACE_FULL;
         ready_mode = READY_HIGH;
         pt_mode = PT_RANDOM;
-        load_case(case_name == "" ? "small" : case_name);
-        initial_reset();
-        load_case_registers();
+        if (load) begin
+            load_case(case_name == "" ? "small" : case_name);
+            initial_reset();
+            load_case_registers();
+        end
 
         // Reset in the middle of the frame's output, then a beat with mos_sof
         // at the opening edge
@@ -1347,7 +1360,7 @@ module tb_gorai_dms;
         set_cfg_reset(1'b1);
     endtask
 
-    task automatic test_resets();
+    task automatic test_resets(input bit load);
         logic [31:0] data;
         logic [31:0] new_value;
         logic [31:0] value;
@@ -1359,9 +1372,11 @@ module tb_gorai_dms;
         pace_mode = PACE_GAPS;
         ready_mode = READY_RANDOM;
         pt_mode = PT_RANDOM;
-        load_case(case_name == "" ? "small" : case_name);
-        initial_reset();
-        load_case_registers();
+        if (load) begin
+            load_case(case_name == "" ? "small" : case_name);
+            initial_reset();
+            load_case_registers();
+        end
 
         // Both resets at a random point of the frame
         start_stream();
@@ -1494,19 +1509,22 @@ module tb_gorai_dms;
 
         case (test_name)
             "workload":   test_workload();
-            "func":       test_case_run("small", PACE_FULL, READY_HIGH, 200, 1'b1);
+            "func":       test_case_run("small", PACE_FULL, READY_HIGH, 5000, 1'b1);
+            "idle":       test_case_run("idle", PACE_FULL, READY_HIGH, 5000, 1'b0);
             "stalls":     test_case_run("b2b", PACE_GAPS, READY_RANDOM, 200, 1'b0);
+            "b2b":        test_b2b();
             "edges": begin
                 test_case_run("edges", PACE_GAPS, READY_HIGH, 200, 1'b0);
                 clear_status_bits();
             end
-            "b2b":        test_case_run("b2b", PACE_FULL, READY_HIGH, 200, 1'b0);
-            "idle":       test_case_run("idle", PACE_FULL, READY_HIGH, 5000, 1'b0);
             "sensor":     test_sensor();
             "regs":       test_regs();
-            "core_reset": test_core_reset();
+            "core_reset": test_core_reset(1'b1);
             "cfg_reset":  test_cfg_reset();
-            "resets":     test_resets();
+            "resets": begin
+                test_core_reset(1'b1);
+                test_resets(1'b0);
+            end
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
