@@ -44,7 +44,7 @@ module dms_window (
     output logic [127:0] win_data
 );
 
-    typedef logic [11:0] sums_t [4];
+    typedef logic [3:0][11:0] sums_t;
 
     // ==================================================================
     // Guidance arithmetic
@@ -62,7 +62,7 @@ module dms_window (
     endfunction
 
     // Sums of the four 4x4 sub-windows from five column sums
-    function automatic sums_t block_sums(input logic [9:0] top [5], input logic [9:0] bottom [5]);
+    function automatic sums_t block_sums(input logic [4:0][9:0] top, input logic [4:0][9:0] bottom);
         sums_t sums;
         sums[0] = 12'(top[0]) + 12'(top[1]) + 12'(top[2]) + 12'(top[3]);
         sums[1] = 12'(top[1]) + 12'(top[2]) + 12'(top[3]) + 12'(top[4]);
@@ -79,16 +79,9 @@ module dms_window (
         return means;
     endfunction
 
-    function automatic logic [7:0] saturate(input logic signed [10:0] value);
-        if (value > 11'sd127)
-            return 8'h7F;
-        else if (value < -11'sd128)
-            return 8'h80;
-        else
-            return value[7:0];
-    endfunction
-
-    // The means, then the three halved differences
+    // The means, then the three halved differences. The sub-windows share
+    // twelve samples, so a difference never leaves -64 to 64 and the
+    // saturation of the definition is left out.
     function automatic logic [55:0] guide_values(input logic [31:0] means);
         logic [7:0]         mean [4];
         logic signed [10:0] horizontal;
@@ -102,7 +95,7 @@ module dms_window (
         horizontal = horizontal >>> 1;
         vertical = vertical >>> 1;
         diagonal = diagonal >>> 1;
-        return {saturate(diagonal), saturate(vertical), saturate(horizontal), means};
+        return {diagonal[7:0], vertical[7:0], horizontal[7:0], means};
     endfunction
 
     // ==================================================================
@@ -470,10 +463,10 @@ module dms_window (
 
     // Unit even takes tile 2v from columns 0-4 of word v, unit odd takes
     // tile 2v-1 from columns 4-7 of word v-1 and column 0 of word v.
-    logic [9:0]  even_top [5];
-    logic [9:0]  even_bottom [5];
-    logic [9:0]  odd_top [5];
-    logic [9:0]  odd_bottom [5];
+    logic [4:0][9:0] even_top;
+    logic [4:0][9:0] even_bottom;
+    logic [4:0][9:0] odd_top;
+    logic [4:0][9:0] odd_bottom;
     sums_t       even_sum;
     sums_t       odd_sum;
     logic        even_valid;
