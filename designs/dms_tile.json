@@ -6,9 +6,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9469, "target_ns": 0.9469}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9469,
+      "target_ns": 0.9469
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tb_gorai_dms",
     "instance": "dut.u_tile_0",
@@ -29,9 +37,20 @@
       "tb/tb_gorai_dms.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=func",
+      "+test=b2b +seed=2",
+      "+test=edges +seed=3",
+      "+test=sensor",
+      "+test=regs +seed=4",
+      "+test=cfg_reset +seed=6",
+      "+test=resets +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dms_model.py",
@@ -39,8 +58,16 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/dms_tile/config.mk",
-    "sdc": ["constraints/dms_tile_func.sdc"]
+    "sdc": [
+      "constraints/dms_tile_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
