@@ -249,7 +249,7 @@ free.
 
 Six buffers cannot follow the input at the pixel rate at a frame's edges.
 With Tp = 4W cycles (one row processed) and Tin the time to receive one
-line, the longest ``mos_ready`` stall is:
+line (W/4 cycles at one beat a cycle), the longest ``mos_ready`` stall is:
 
 * at the top of a frame that follows an idle block: at most
   3 Tp - 2 Tin + 128 cycles,
