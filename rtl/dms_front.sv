@@ -111,20 +111,20 @@ module dms_front (
     // Frame descriptors
     // ==================================================================
 
-    logic [1:0]           desc_clk;
-    logic                 desc_write;
-    logic                 desc_line;
-    logic                 desc_read;
-    logic [1:0]           desc_count;
-    logic [1:0]           desc_count_next;
-    logic                 desc_push;
+    logic [1:0]           descriptor_clk;
+    logic                 descriptor_write;
+    logic                 descriptor_line;
+    logic                 descriptor_read;
+    logic [1:0]           descriptor_count;
+    logic [1:0]           descriptor_count_next;
+    logic                 descriptor_push;
     logic [6:0]           capture_columns;
     logic [11:0]          capture_height;
     logic [10:0]          capture_last_row;
-    logic [41:0]          desc_line_entry;
-    logic [35:0]          desc_back_entry;
+    logic [41:0]          descriptor_line_entry;
+    logic [35:0]          descriptor_back_entry;
 
-    assign desc_push = accept & mos_sof;
+    assign descriptor_push = accept & mos_sof;
 
     // Out-of-range sizes are corrected here, at capture
     always_comb begin
@@ -148,55 +148,55 @@ module dms_front (
     assign capture_last_row = 11'(capture_height - 12'd1);
 
     // Front-end fields for the line control, network fields for the back end
-    for (genvar e = 0; e < 2; e++) begin : g_desc
+    for (genvar e = 0; e < 2; e++) begin : g_descriptor
         logic [41:0] front_fields;
         logic [17:0] network_fields;
 
         dms_clock_gate u_gate (
             .clk         (clk),
-            .enable      (desc_push & (desc_write == 1'(e))),
+            .enable      (descriptor_push & (descriptor_write == 1'(e))),
             .test_enable (scan_en),
-            .gated_clk   (desc_clk[e])
+            .gated_clk   (descriptor_clk[e])
         );
 
-        always_ff @(posedge desc_clk[e]) begin
+        always_ff @(posedge descriptor_clk[e]) begin
             front_fields   <= {capture_columns, capture_last_row, black_level, front_gain, front_shift};
             network_fields <= {net_shift1, net_shift2, net_shift3, res_gain};
         end
     end
 
-    assign desc_count_next = desc_count + 2'(desc_push) - 2'(frame_take);
+    assign descriptor_count_next = descriptor_count + 2'(descriptor_push) - 2'(frame_take);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            desc_count <= 2'd0;
-            desc_write <= 1'b0;
-            desc_read  <= 1'b0;
+            descriptor_count <= 2'd0;
+            descriptor_write <= 1'b0;
+            descriptor_read  <= 1'b0;
         end else begin
-            desc_count <= desc_count_next;
-            if (desc_push)
-                desc_write <= ~desc_write;
+            descriptor_count <= descriptor_count_next;
+            if (descriptor_push)
+                descriptor_write <= ~descriptor_write;
             if (frame_take)
-                desc_read <= ~desc_read;
+                descriptor_read <= ~descriptor_read;
         end
     end
 
-    assign desc_line_entry = desc_line ? g_desc[1].front_fields : g_desc[0].front_fields;
+    assign descriptor_line_entry = descriptor_line ? g_descriptor[1].front_fields : g_descriptor[0].front_fields;
 
     always_comb begin
-        if (desc_read)
-            desc_back_entry = {g_desc[1].front_fields[41:24], g_desc[1].network_fields};
+        if (descriptor_read)
+            descriptor_back_entry = {g_descriptor[1].front_fields[41:24], g_descriptor[1].network_fields};
         else
-            desc_back_entry = {g_desc[0].front_fields[41:24], g_desc[0].network_fields};
+            descriptor_back_entry = {g_descriptor[0].front_fields[41:24], g_descriptor[0].network_fields};
     end
 
-    assign frame_ready    = desc_count != 2'd0;
-    assign frame_columns  = desc_back_entry[35:29];
-    assign frame_last_row = desc_back_entry[28:18];
-    assign frame_shift1   = desc_back_entry[17:13];
-    assign frame_shift2   = desc_back_entry[12:8];
-    assign frame_shift3   = desc_back_entry[7:3];
-    assign frame_res_gain = desc_back_entry[2:0];
+    assign frame_ready    = descriptor_count != 2'd0;
+    assign frame_columns  = descriptor_back_entry[35:29];
+    assign frame_last_row = descriptor_back_entry[28:18];
+    assign frame_shift1   = descriptor_back_entry[17:13];
+    assign frame_shift2   = descriptor_back_entry[12:8];
+    assign frame_shift3   = descriptor_back_entry[7:3];
+    assign frame_res_gain = descriptor_back_entry[2:0];
 
     // ==================================================================
     // Line control
@@ -292,11 +292,11 @@ module dms_front (
     );
 
     always_ff @(posedge line_settings_clk) begin
-        line_columns  <= desc_line_entry[41:35];
-        line_last_row <= desc_line_entry[34:24];
-        line_black    <= desc_line_entry[23:12];
-        line_gain     <= desc_line_entry[11:4];
-        line_shift    <= desc_line_entry[3:0];
+        line_columns  <= descriptor_line_entry[41:35];
+        line_last_row <= descriptor_line_entry[34:24];
+        line_black    <= descriptor_line_entry[23:12];
+        line_gain     <= descriptor_line_entry[11:4];
+        line_shift    <= descriptor_line_entry[3:0];
     end
 
     dms_clock_gate u_last_sample_gate (
@@ -323,7 +323,7 @@ module dms_front (
             fill_mode    <= 1'b0;
             column       <= 9'd0;
             row          <= 11'd0;
-            desc_line    <= 1'b0;
+            descriptor_line    <= 1'b0;
             status_event <= 4'd0;
         end else begin
             status_event <= {no_frame, early_sof, long_line, short_line};
@@ -335,7 +335,7 @@ module dms_front (
                 frame_open <= 1'b1;
                 dropping   <= 1'b0;
                 row        <= 11'd0;
-                desc_line  <= ~desc_line;
+                descriptor_line  <= ~descriptor_line;
             end
 
             if (long_line && head_eol)
@@ -408,9 +408,9 @@ module dms_front (
     logic        store_clk;
 
     assign source    = issue_pad ? {4{last_sample}} : head_data;
-    assign use_black = start_frame ? desc_line_entry[23:12] : line_black;
-    assign use_gain  = start_frame ? desc_line_entry[11:4] : line_gain;
-    assign use_shift = start_frame ? desc_line_entry[3:0] : line_shift;
+    assign use_black = start_frame ? descriptor_line_entry[23:12] : line_black;
+    assign use_gain  = start_frame ? descriptor_line_entry[11:4] : line_gain;
+    assign use_shift = start_frame ? descriptor_line_entry[3:0] : line_shift;
 
     // issued beat with its frame's settings
     dms_clock_gate u_beat_gate (
@@ -598,7 +598,7 @@ module dms_front (
         if (!rst_n)
             mos_ready <= 1'b0;
         else
-            mos_ready <= (queue_count_next != 2'd2) && (desc_count_next != 2'd2) &&
+            mos_ready <= (queue_count_next != 2'd2) && (descriptor_count_next != 2'd2) &&
                          (buffer_free || column != 9'd0);
     end
 
