@@ -59,24 +59,42 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
 	    || (tail -30 $(TILE_LOGS)/2_floorplan.log; exit 1)
 
 # ======================================================================
-# Placement and scan chains
+# Global placement and scan chains
 # ======================================================================
 
-TILE_PLACE_INPUTS = $(TILE_DIR)/2_floorplan.odb $(TILE_FUNC_SDC) flow/dms_tile/setup.tcl \
-                    flow/dms_tile/place.tcl flow/common/scan_stitch.tcl flow/common/util.tcl
+TILE_GLOBAL_PLACE_INPUTS = $(TILE_DIR)/2_floorplan.odb $(TILE_FUNC_SDC) flow/dms_tile/setup.tcl \
+                           flow/dms_tile/global_place.tcl flow/common/scan_stitch.tcl flow/common/util.tcl
 
-$(TILE_STAMPS)/place: $(TILE_DIR)/2_floorplan.odb FORCE
+$(TILE_STAMPS)/global_place: $(TILE_DIR)/2_floorplan.odb FORCE
+	@flow/common/stamp.py $@ $(TILE_GLOBAL_PLACE_INPUTS)
+
+$(TILE_DIR)/3_1_place_gp.odb: $(TILE_STAMPS)/global_place
+	$(TILE_ENV) $(OPENROAD) flow/dms_tile/global_place.tcl > $(TILE_LOGS)/3_1_place_gp.log 2>&1 \
+	    || (tail -30 $(TILE_LOGS)/3_1_place_gp.log; exit 1)
+
+# ======================================================================
+# Timing repair and detailed placement
+# ======================================================================
+
+TILE_PLACE_INPUTS = $(TILE_DIR)/3_1_place_gp.odb $(TILE_FUNC_SDC) flow/dms_tile/setup.tcl \
+                    flow/dms_tile/place.tcl flow/dms_tile/report.tcl flow/common/util.tcl
+
+$(TILE_STAMPS)/place: $(TILE_DIR)/3_1_place_gp.odb FORCE
 	@flow/common/stamp.py $@ $(TILE_PLACE_INPUTS)
 
+# Repair sees the slow corner alone, because with the fast one loaded as
+# well it made no progress in 15 minutes. The report takes both.
 $(TILE_DIR)/3_place.odb: $(TILE_STAMPS)/place
-	$(TILE_ENV) $(OPENROAD) flow/dms_tile/place.tcl > $(TILE_LOGS)/3_place.log 2>&1 \
+	$(TILE_ENV) TILE_CORNERS=slow $(OPENROAD) flow/dms_tile/place.tcl > $(TILE_LOGS)/3_place.log 2>&1 \
 	    || (tail -30 $(TILE_LOGS)/3_place.log; exit 1)
+	$(TILE_ENV) TILE_REPORT_STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/dms_tile/report.tcl \
+	    > $(TILE_DIR)/reports/3_place.rpt 2>&1 || (tail -30 $(TILE_DIR)/reports/3_place.rpt; exit 1)
 
 # ======================================================================
 # Abstract views
 # ======================================================================
 
-TILE_CORNERS = slow fast
+TILE_CORNERS = slow fast typical
 
 $(TILE_STAMPS)/views: $(TILE_DIR)/3_place.odb FORCE
 	@flow/common/stamp.py $@ $(TILE_DIR)/3_place.odb $(TILE_FUNC_SDC) flow/dms_tile/setup.tcl \
@@ -92,5 +110,13 @@ $(TILE_DIR)/views/dms_tile.lef: $(TILE_STAMPS)/views
 # Checks
 # ======================================================================
 
+# CI takes the tile through global placement and stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+ci-flow: $(TILE_DIR)/3_1_place_gp.odb
+	$(TILE_ENV) TILE_CI_DB=$(TILE_DIR)/3_1_place_gp.odb $(OPENROAD) flow/dms_tile/ci.tcl \
+	    > $(TILE_LOGS)/ci.log 2>&1 || (grep -E 'CI-FAIL|ERROR' $(TILE_LOGS)/ci.log | head -40; exit 1)
+	@grep CI-PASS $(TILE_LOGS)/ci.log
+
 tile-place-check: $(TILE_DIR)/3_place.odb
-	$(TILE_ENV) $(OPENROAD) scripts/check_floorplan.tcl dms_tile $(TILE_DIR)/3_place.odb
+	CHECK_LEVEL=dms_tile CHECK_DB=$(TILE_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -16,10 +16,10 @@ export SYNTH_HDL_FRONTEND = slang
 
 export CORNER             = WC
 
-# The first flavor gives the flops and clock buffers. Yosys picks SLVT
-# only where LVT is too slow, which keeps SLVT well under a third of the
-# cells at this period.
-export ASAP7_USE_VT       = LVT RVT SLVT
+# The first flavor gives the flops and clock buffers. Offered SLVT, ABC
+# put 39% of the cells on it, above the limit of 35%, so synthesis maps to
+# LVT and RVT and timing repair takes SLVT only on the critical paths.
+export ASAP7_USE_VT       = LVT RVT
 
 # ======================================================================
 # Mapping

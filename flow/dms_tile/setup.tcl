@@ -25,7 +25,7 @@ foreach vt $vt_flavors {
 }
 
 # Slow corner first: repair works on the first corner.
-set corner_codes {slow SS fast FF}
+set corner_codes {slow SS fast FF typical TT}
 if {[info exists ::env(TILE_CORNERS)]} {
     set corners $::env(TILE_CORNERS)
 } else {
@@ -82,3 +82,36 @@ set core_margin_x 0.432
 set width_grid    0.432
 set min_layer     M2
 set max_layer     M5
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+# The spine side is the tile's north edge in its own coordinates: every
+# input and the scan outputs face the spine, the results leave east. The
+# M5 power straps are left free of pins.
+proc place_tile_pins {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set north [concat [get_ports -filter "direction == input"] [get_ports scan_out*]]
+    set east  [get_ports res_data*]
+    set_io_pin_constraint -pin_names $north -region top:*
+    set_io_pin_constraint -pin_names $east  -region right:*
+
+    set excluded {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                set low  [expr {double([$box xMin]) / $dbu - 0.1}]
+                set high [expr {double([$box xMax]) / $dbu + 0.1}]
+                lappend excluded -exclude top:$low-$high
+            }
+        }
+    }
+
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 \
+        -min_distance 2 -min_distance_in_tracks {*}$excluded
+}
