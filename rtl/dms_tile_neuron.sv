@@ -20,9 +20,6 @@ module dms_tile_neuron (
     logic               scale_clk;
     logic               level_clk;
     logic signed [21:0] pair_sum;
-    logic signed [22:0] shifted;
-    logic               in_range;
-    logic signed [15:0] scaled_next;
     logic signed [15:0] scaled;
     logic signed [15:0] total;
     logic               overflow_next;
@@ -61,15 +58,16 @@ module dms_tile_neuron (
     // The sum is shifted by one place less than the layer's shift, and the
     // rounding half is added as a carry in the next stage, which gives
     // (s + 2^(sh-1)) >>> sh for every shift including zero.
-    assign shifted = $signed({pair_sum, 1'b0}) >>> shift;
-
     // Clipping to 16 bits changes no result, because a clipped value stays
     // beyond 4095 or below zero even after the largest residual (7140).
-    assign in_range    = (shifted[22:15] == {8{shifted[15]}});
-    assign scaled_next = in_range ? shifted[15:0] : {shifted[22], {15{~shifted[22]}}};
-
+    // The shift is computed inside the clocked block, so that simulators
+    // evaluate it only at the gated edge.
     always_ff @(posedge scale_clk) begin
-        scaled <= scaled_next;
+        logic signed [22:0] shifted;
+        logic               in_range;
+        shifted = $signed({pair_sum, 1'b0}) >>> shift;
+        in_range = (shifted[22:15] == {8{shifted[15]}});
+        scaled <= in_range ? shifted[15:0] : {shifted[22], {15{~shifted[22]}}};
     end
 
     // ------------------------------------------------------------------
