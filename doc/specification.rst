@@ -263,10 +263,12 @@ The receiver must buffer at least one line.
 -------------------------
 
 Every tile input except ``scan_en`` is registered at the tile's edge, and
-every output comes from a register. The control word (``ctl_*``), the
-weight word (``wgt_data``) and the window stream (``win_data``) of one slot
-are presented to the tile in the same cycle, and all eight tiles receive
-the same slot in the same cycle.
+every output comes from a register. The control word (``ctl_*``) and the
+window stream (``win_data``) of one slot are presented to the tile in the
+same cycle, and the weight word (``wgt_data``) of that slot one cycle later.
+All eight tiles receive the same slot in the same cycle. The tile selects
+and registers each lane's operand in the cycle in which the weight word
+arrives, so that the multiplier stage starts from two registers.
 
 ``ctl_layer`` is 1, 2 or 3. ``ctl_step`` is the step within the layer,
 ``ctl_first`` marks step 0 and ``ctl_last`` the layer's last step. In a
