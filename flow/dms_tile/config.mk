@@ -31,7 +31,7 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 
-# Lanes and neurons are kept as modules, because ABC maps a 9 x 8
-# multiply-accumulate faster on its own than inside the flat tile.
+# Lanes and neurons stay modules through mapping, so that ABC maps each
+# 9 x 8 multiply-accumulate on its own and cells keep their lane's name.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
