@@ -37,12 +37,11 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ======================================================================
 
-set data_inputs [all_inputs -no_clocks]
-
 # The timing views are written without input drivers, because
-# write_timing_model folds a port's driving cell into every arc.
+# write_timing_model folds a port's driving cell, the clock's included,
+# into every arc.
 if {![info exists ::timing_model_view] || !$::timing_model_view} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
 
