@@ -202,6 +202,9 @@ module dms_seq (
     logic       issue_capture;
     logic       issue_load;
     logic       issue_access;
+    logic       issue_pair;
+    logic [7:0] issue_address;
+    logic       drive_load;
     logic       drive_valid;
     logic [1:0] drive_layer;
     logic [3:0] drive_step;
@@ -209,7 +212,7 @@ module dms_seq (
     logic       drive_last;
     logic       drive_frame;
     logic       drive_capture;
-    logic       drive_access;
+    logic       weight_access;
     logic       tile_capture;
     logic [5:0] capture_delay;
     logic       capture_clk;
@@ -223,8 +226,6 @@ module dms_seq (
             issue_load    <= 1'b0;
             issue_access  <= 1'b0;
             window_take   <= 1'b0;
-            bank_read     <= 1'b0;
-            access_valid  <= 1'b0;
         end else begin
             issue_valid   <= advance && slot_valid;
             issue_stream  <= advance && slot_valid && layer_one;
@@ -233,8 +234,6 @@ module dms_seq (
             issue_load    <= (grant_access && !wgt_acc_we) || (advance && slot_valid);
             issue_access  <= grant_access;
             window_take   <= take;
-            bank_read     <= advance && slot_valid;
-            access_valid  <= grant_access;
         end
     end
 
@@ -244,29 +243,42 @@ module dms_seq (
         issue_first <= slot_first;
         issue_last  <= slot_last;
         if (grant_access) begin
-            bank_pair    <= wgt_acc_pair;
-            bank_address <= wgt_acc_word;
+            issue_pair    <= wgt_acc_pair;
+            issue_address <= wgt_acc_word;
         end else begin
-            bank_pair    <= slot_phase[3];
-            bank_address <= {slot_phase[2:0], slot_word};
+            issue_pair    <= slot_phase[3];
+            issue_address <= {slot_phase[2:0], slot_word};
         end
     end
 
-    // The weight word leaves its SRAM register one cycle after the read,
-    // so the control word takes one extra register here to stay aligned.
+    // The tile takes the weight word one cycle after its control word, so
+    // the bank read runs with the drive stage, one cycle behind the issue.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            access_valid <= 1'b0;
+        else
+            access_valid <= issue_access;
+    end
+
+    always_ff @(posedge clk) begin
+        bank_pair    <= issue_pair;
+        bank_address <= issue_address;
+    end
+
+    // drive stage
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             drive_valid   <= 1'b0;
             drive_frame   <= 1'b0;
             drive_capture <= 1'b0;
-            drive_access  <= 1'b0;
+            drive_load    <= 1'b0;
             weight_load   <= 1'b0;
         end else begin
             drive_valid   <= issue_valid;
             drive_frame   <= issue_frame;
             drive_capture <= issue_capture;
-            drive_access  <= issue_access;
-            weight_load   <= issue_load;
+            drive_load    <= issue_load;
+            weight_load   <= drive_load;
         end
     end
 
@@ -278,6 +290,7 @@ module dms_seq (
         weight_pair <= bank_pair;
     end
 
+    assign bank_read = drive_valid;
     assign stream_slot = issue_stream;
     assign stream_step = issue_step;
 
@@ -343,14 +356,16 @@ module dms_seq (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            wgt_acc_done <= 1'b0;
-            access_busy  <= 1'b0;
+            weight_access <= 1'b0;
+            wgt_acc_done  <= 1'b0;
+            access_busy   <= 1'b0;
         end else begin
-            wgt_acc_done <= drive_access;
+            weight_access <= access_valid;
+            wgt_acc_done  <= weight_access;
             if (grant_access)
-                access_busy <= 1'b1;
+                access_busy  <= 1'b1;
             else if (wgt_acc_done)
-                access_busy <= 1'b0;
+                access_busy  <= 1'b0;
         end
     end
 
