@@ -18,3 +18,4 @@ FORCE:
 
 include flow/dms_tile.mk
 -include flow/gorai_dms.mk
+-include ci.mk
