@@ -7,18 +7,23 @@ CI_OUT  ?= build/ci
 
 .PHONY: ci ci-model ci-function ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-flow ci-early ci-floorplan ci-function
 
 # Reference model and generated cases
 ci-model:
 	python3 -m pytest -q tests
 
-# Bench and mutants on the RTL, both levels
+# Bench, coverage and mutants on the RTL, both levels
 ci-function:
 	$(SIGNOFF) run signoff/gorai_dms.toml --only lock,design,bench,mutants --out $(CI_OUT)/gorai_dms.function
 	$(SIGNOFF) run signoff/dms_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/dms_tile.function
 
-# Constraints and taps before routing: the tile placed, the top synthesized
-ci-early: build/dms_tile/3_place.odb build/gorai_dms/1_synth.v
-	$(SIGNOFF) run signoff/dms_tile.toml --early build/dms_tile/3_place.odb --out $(CI_OUT)/dms_tile.early
+# Constraints and taps before routing: the tile after global placement,
+# the top on its synthesized netlist
+ci-early: build/dms_tile/3_1_place_gp.odb build/gorai_dms/1_synth.v
+	$(SIGNOFF) run signoff/dms_tile.toml --early build/dms_tile/3_1_place_gp.odb --out $(CI_OUT)/dms_tile.early
 	$(SIGNOFF) run signoff/gorai_dms.toml --early build/gorai_dms/1_synth.v --out $(CI_OUT)/gorai_dms.early
+
+# Floorplan and scan targets on the tile after global placement
+ci-floorplan: build/dms_tile/3_1_place_gp.odb
+	CHECK_LEVEL=dms_tile CHECK_DB=build/dms_tile/3_1_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
