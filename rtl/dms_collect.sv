@@ -20,13 +20,8 @@ module dms_collect (
 
     localparam int PIXELS = 8;
 
-    logic [191:0]      pixel_word [PIXELS];
-    logic [PIXELS-1:0] pixel_clk;
-    logic [10:0]       group_row;
-    logic [10:0]       group_col;
-    logic              group_clk;
+    logic [PIXELS-1:0] beat_select;
     logic              pending;
-    logic [2:0]        index;
     logic              beat_load;
     logic              beat_taken;
     logic              last_beat;
@@ -35,54 +30,23 @@ module dms_collect (
     logic              output_clk;
 
     // ------------------------------------------------------------------
-    // Group capture
-    // ------------------------------------------------------------------
-
-    for (genvar p = 0; p < PIXELS; p++) begin : gen_pixel
-
-        logic [191:0] pixel;
-
-        dms_clock_gate u_pixel_gate (
-            .clk         (core_clk),
-            .enable      (capture),
-            .test_enable (scan_en),
-            .gated_clk   (pixel_clk[p])
-        );
-
-        always_ff @(posedge pixel_clk[p]) begin
-            pixel <= res_data[192*p +: 192];
-        end
-
-        assign pixel_word[p] = pixel;
-
-    end
-
-    dms_clock_gate u_group_gate (
-        .clk         (core_clk),
-        .enable      (capture),
-        .test_enable (scan_en),
-        .gated_clk   (group_clk)
-    );
-
-    always_ff @(posedge group_clk) begin
-        group_row <= capture_row;
-        group_col <= capture_col;
-    end
-
-    // ------------------------------------------------------------------
     // Beat sequencing
     // ------------------------------------------------------------------
 
+    // The beats are read straight from the tiles' res_data. A tile changes
+    // res_data only after a layer 3 that the sequencer issues with
+    // collect_free high, so res_data and capture_row/capture_col hold
+    // until the last beat of the group has been taken.
     assign beat_taken   = band_valid & band_ready;
     assign beat_load    = pending & (~band_valid | band_ready);
-    assign last_beat    = (index == 3'(PIXELS - 1));
+    assign last_beat    = beat_select[PIXELS-1];
     assign pending_next = capture | (pending & ~(beat_load & last_beat));
     assign valid_next   = beat_load | (band_valid & ~beat_taken);
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             pending      <= 1'b0;
-            index        <= 3'd0;
+            beat_select  <= PIXELS'(1);
             band_valid   <= 1'b0;
             collect_free <= 1'b1;
         end else begin
@@ -90,9 +54,9 @@ module dms_collect (
             band_valid   <= valid_next;
             collect_free <= ~pending_next & ~valid_next;
             if (capture)
-                index <= 3'd0;
+                beat_select <= PIXELS'(1);
             else if (beat_load)
-                index <= index + 3'd1;
+                beat_select <= {beat_select[PIXELS-2:0], 1'b0};
         end
     end
 
@@ -107,10 +71,20 @@ module dms_collect (
         .gated_clk   (output_clk)
     );
 
+    // A group starts at a column with bits 4:2 clear, so pixel i is at
+    // that column with i in bits 4:2.
     always_ff @(posedge output_clk) begin
-        band_data <= pixel_word[index];
-        band_row  <= group_row;
-        band_col  <= group_col + {6'd0, index, 2'b00};
+        logic [191:0] pixel;
+        logic [2:0]   index;
+        pixel = 192'd0;
+        index = 3'd0;
+        for (int p = 0; p < PIXELS; p++) begin
+            pixel = pixel | ({192{beat_select[p]}} & res_data[192*p +: 192]);
+            index = index | ({3{beat_select[p]}} & 3'(p));
+        end
+        band_data <= pixel;
+        band_row  <= capture_row;
+        band_col  <= {capture_col[10:5], index, capture_col[1:0]};
     end
 
 endmodule
