@@ -112,6 +112,8 @@ module dms_window (
     logic        frame_clk;
 
     logic        loading;
+    logic        stream_busy;
+    logic        stream_free;
     logic        start_frame;
     logic        start_load;
     logic [2:0]  rows_needed;
@@ -126,8 +128,12 @@ module dms_window (
 
     assign start_frame = !active && !loading && release_count == 3'd0 && frame_ready &&
                          stored_rows >= 3'd4;
-    assign start_load = active && !loading && !window_ready && release_count == 3'd0 &&
-                        stored_rows >= rows_needed;
+    // The stream buffer is loaded in place, so the next load waits until
+    // the last layer-1 slot of the group in the buffer has been issued.
+    assign stream_free = !stream_busy || (stream_slot && stream_step == 4'd15);
+
+    assign start_load = active && !loading && !window_ready && stream_free &&
+                        release_count == 3'd0 && stored_rows >= rows_needed;
     assign frame_take = start_frame;
 
     dms_clock_gate u_frame_gate (
@@ -279,6 +285,7 @@ module dms_window (
         if (!rst_n) begin
             loading       <= 1'b0;
             window_ready  <= 1'b0;
+            stream_busy   <= 1'b0;
             reading       <= 1'b0;
             read_step     <= 3'd0;
             read_mask     <= 6'd0;
@@ -328,6 +335,11 @@ module dms_window (
             end else if (window_take) begin
                 window_ready <= 1'b0;
             end
+
+            if (window_take)
+                stream_busy <= 1'b1;
+            else if (stream_slot && stream_step == 4'd15)
+                stream_busy <= 1'b0;
         end
     end
 
@@ -578,34 +590,17 @@ module dms_window (
     end
 
     // ==================================================================
-    // Stream buffer
+    // Tile streams
     // ==================================================================
 
-    logic [263:0] stream_row [5];
-    logic [55:0]  stream_guide [8];
+    logic [263:0] window_row [5];
     logic         stream_valid;
-    logic         take_clk;
     logic         select_clk;
     logic         win_clk;
 
-    dms_clock_gate u_take_gate (
-        .clk         (clk),
-        .enable      (window_take),
-        .test_enable (scan_en),
-        .gated_clk   (take_clk)
-    );
-
-    always_ff @(posedge take_clk) begin
+    always_comb begin
         for (int i = 0; i < 5; i++)
-            stream_row[i] <= {row_last_byte[i], row_word[i][3], row_word[i][2], row_word[i][1], row_word[i][0]};
-        stream_guide[0] <= g_guide[0].values;
-        stream_guide[1] <= g_guide[1].values;
-        stream_guide[2] <= g_guide[2].values;
-        stream_guide[3] <= g_guide[3].values;
-        stream_guide[4] <= g_guide[4].values;
-        stream_guide[5] <= g_guide[5].values;
-        stream_guide[6] <= g_guide[6].values;
-        stream_guide[7] <= g_guide[7].values;
+            window_row[i] = {row_last_byte[i], row_word[i][3], row_word[i][2], row_word[i][1], row_word[i][0]};
     end
 
     always_ff @(posedge clk) begin
@@ -634,26 +629,23 @@ module dms_window (
     for (genvar t = 0; t < 8; t++) begin : g_stream
         logic [255:0] inputs;
         logic [15:0]  step_select;
-        logic [15:0]  pair_next;
 
         // inputs 0 to 24 are the window, 25 to 31 the guidance values
         for (genvar n = 0; n < 25; n++) begin : g_sample
-            assign inputs[8*n +: 8] = stream_row[n / 5][8*(4*t + n % 5) +: 8];
+            assign inputs[8*n +: 8] = window_row[n / 5][8*(4*t + n % 5) +: 8];
         end
-        assign inputs[255:200] = stream_guide[t];
+        assign inputs[255:200] = g_guide[t].values;
 
         always_ff @(posedge select_clk) begin
             step_select <= 16'd1 << stream_step;
         end
 
-        always_comb begin
-            pair_next = 16'd0;
-            for (int k = 0; k < 16; k++)
-                pair_next = pair_next | ({16{step_select[k]}} & inputs[16*k +: 16]);
-        end
-
         always_ff @(posedge win_clk) begin
-            win_data[16*t +: 16] <= pair_next;
+            logic [15:0] pair;
+            pair = 16'd0;
+            for (int k = 0; k < 16; k++)
+                pair = pair | ({16{step_select[k]}} & inputs[16*k +: 16]);
+            win_data[16*t +: 16] <= pair;
         end
     end
 
