@@ -50,7 +50,6 @@ module dms_tile #(
     logic         in_first;
     logic         in_last;
     logic [15:0]  in_win;
-    logic [255:0] in_weight;
     logic [4:0]   in_shift1;
     logic [4:0]   in_shift2;
     logic [4:0]   in_shift3;
@@ -82,24 +81,6 @@ module dms_tile #(
         in_first <= ctl_first;
         in_last  <= ctl_last;
         in_win   <= win_data;
-    end
-
-    for (genvar g = 0; g < WEIGHT_GROUPS; g++) begin : g_weight
-        logic        weight_clk;
-        logic [63:0] weight_word;
-
-        dms_clock_gate u_weight_gate (
-            .clk         (core_clk),
-            .enable      (ctl_valid),
-            .test_enable (scan_en),
-            .gated_clk   (weight_clk)
-        );
-
-        always_ff @(posedge weight_clk) begin
-            weight_word <= wgt_data[64*g +: 64];
-        end
-
-        assign in_weight[64*g +: 64] = weight_word;
     end
 
     always_ff @(posedge core_clk) begin
@@ -141,6 +122,49 @@ module dms_tile #(
     assign operand_pair = {operand_odd, operand_even};
 
     // ------------------------------------------------------------------
+    // Weight register and operand stage control
+    // ------------------------------------------------------------------
+
+    logic         operand_valid;
+    logic         operand_first;
+    logic         operand_last;
+    logic [1:0]   operand_layer;
+    logic [255:0] weight;
+
+    always_ff @(posedge core_clk) begin
+        if (!reset_n)
+            operand_valid <= 1'b0;
+        else
+            operand_valid <= in_valid;
+    end
+
+    always_ff @(posedge core_clk) begin
+        operand_first <= in_first;
+        operand_last  <= in_last;
+        operand_layer <= in_layer;
+    end
+
+    // The weight word of a slot arrives one cycle after its control word,
+    // so its edge register is enabled by the registered ctl_valid.
+    for (genvar g = 0; g < WEIGHT_GROUPS; g++) begin : g_weight
+        logic        weight_clk;
+        logic [63:0] weight_word;
+
+        dms_clock_gate u_weight_gate (
+            .clk         (core_clk),
+            .enable      (in_valid),
+            .test_enable (scan_en),
+            .gated_clk   (weight_clk)
+        );
+
+        always_ff @(posedge weight_clk) begin
+            weight_word <= wgt_data[64*g +: 64];
+        end
+
+        assign weight[64*g +: 64] = weight_word;
+    end
+
+    // ------------------------------------------------------------------
     // MAC lanes
     // ------------------------------------------------------------------
 
@@ -154,25 +178,28 @@ module dms_tile #(
         if (!reset_n)
             mul_valid <= 1'b0;
         else
-            mul_valid <= in_valid;
+            mul_valid <= operand_valid;
     end
 
     always_ff @(posedge core_clk) begin
-        mul_first <= in_first;
-        mul_last  <= in_last;
-        mul_layer <= in_layer;
+        mul_first <= operand_first;
+        mul_last  <= operand_last;
+        mul_layer <= operand_layer;
     end
 
-    // Lanes 0 to 15 take the even input of a step, lanes 16 to 31 the odd one.
+    // Lanes 0 to 15 take the even input of a step, lanes 16 to 31 the odd
+    // one. Every lane registers its own copy of the operand, so that the
+    // multipliers start from a local register instead of a 16-lane net.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic [23:0] lane_accum;
 
         dms_tile_lane u_lane (
             .clk            (core_clk),
             .scan_en        (scan_en),
-            .product_enable (slot_valid),
-            .operand        (operand_pair[9*(l / NEURONS) +: 9]),
-            .weight         (in_weight[8*l +: 8]),
+            .operand_enable (in_valid),
+            .operand_next   (operand_pair[9*(l / NEURONS) +: 9]),
+            .product_enable (operand_valid),
+            .weight         (weight[8*l +: 8]),
             .accum_enable   (mul_valid),
             .accum_first    (mul_first),
             .accum          (lane_accum)
@@ -187,8 +214,6 @@ module dms_tile #(
 
     logic       accum_done;
     logic [1:0] accum_layer;
-    logic       sum_valid;
-    logic [1:0] sum_layer;
     logic       scale_valid;
     logic [1:0] scale_layer;
     logic       level_valid;
@@ -197,21 +222,18 @@ module dms_tile #(
     always_ff @(posedge core_clk) begin
         if (!reset_n) begin
             accum_done  <= 1'b0;
-            sum_valid   <= 1'b0;
             scale_valid <= 1'b0;
             level_valid <= 1'b0;
         end else begin
             accum_done  <= mul_valid & mul_last;
-            sum_valid   <= accum_done;
-            scale_valid <= sum_valid;
+            scale_valid <= accum_done;
             level_valid <= scale_valid;
         end
     end
 
     always_ff @(posedge core_clk) begin
         accum_layer <= mul_layer;
-        sum_layer   <= accum_layer;
-        scale_layer <= sum_layer;
+        scale_layer <= accum_layer;
         level_layer <= scale_layer;
     end
 
@@ -268,7 +290,7 @@ module dms_tile #(
     end
 
     always_comb begin
-        if (sum_layer == 2'd3)
+        if (accum_layer == 2'd3)
             residual_next = 13'(mean_hold) * 13'(in_gain);
         else
             residual_next = 13'd0;
@@ -276,7 +298,7 @@ module dms_tile #(
 
     dms_clock_gate u_residual_gate (
         .clk         (core_clk),
-        .enable      (sum_valid),
+        .enable      (accum_done),
         .test_enable (scan_en),
         .gated_clk   (residual_clk)
     );
@@ -293,7 +315,7 @@ module dms_tile #(
     logic [12*NEURONS-1:0]     level;
 
     always_comb begin
-        case (sum_layer)
+        case (accum_layer)
             2'd1:    shift = in_shift1;
             2'd2:    shift = in_shift2;
             default: shift = in_shift3;
@@ -306,10 +328,9 @@ module dms_tile #(
         dms_tile_neuron u_neuron (
             .clk          (core_clk),
             .scan_en      (scan_en),
-            .sum_enable   (accum_done),
+            .scale_enable (accum_done),
             .accum_even   (accum[24*n +: 24]),
             .accum_odd    (accum[24*(n + NEURONS) +: 24]),
-            .scale_enable (sum_valid),
             .shift        (shift),
             .level_enable (scale_valid),
             .wide         (scale_layer == 2'd3),

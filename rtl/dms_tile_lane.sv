@@ -5,19 +5,37 @@
 module dms_tile_lane (
     input  logic               clk,
     input  logic               scan_en,
+    input  logic               operand_enable,
+    input  logic        [8:0]  operand_next,
     input  logic               product_enable,
-    input  logic signed [8:0]  operand,
     input  logic signed [7:0]  weight,
     input  logic               accum_enable,
     input  logic               accum_first,
     output logic signed [23:0] accum
 );
 
+    logic               operand_clk;
+    logic signed [8:0]  operand;
     logic               product_clk;
     logic               accum_clk;
     logic signed [15:0] product_next;
     logic signed [15:0] product;
     logic signed [23:0] product_wide;
+
+    // ------------------------------------------------------------------
+    // Operand register
+    // ------------------------------------------------------------------
+
+    dms_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_enable),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        operand <= operand_next;
+    end
 
     // ------------------------------------------------------------------
     // Multiplier

@@ -5,10 +5,9 @@
 module dms_tile_neuron (
     input  logic               clk,
     input  logic               scan_en,
-    input  logic               sum_enable,
+    input  logic               scale_enable,
     input  logic signed [23:0] accum_even,
     input  logic signed [23:0] accum_odd,
-    input  logic               scale_enable,
     input  logic        [4:0]  shift,
     input  logic               level_enable,
     input  logic               wide,
@@ -16,10 +15,8 @@ module dms_tile_neuron (
     output logic        [11:0] level
 );
 
-    logic               sum_clk;
     logic               scale_clk;
     logic               level_clk;
-    logic signed [21:0] pair_sum;
     logic signed [15:0] scaled;
     logic signed [15:0] total;
     logic               overflow_next;
@@ -28,24 +25,7 @@ module dms_tile_neuron (
     logic        [11:0] level_low;
 
     // ------------------------------------------------------------------
-    // Lane-pair sum
-    // ------------------------------------------------------------------
-
-    dms_clock_gate u_sum_gate (
-        .clk         (clk),
-        .enable      (sum_enable),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk)
-    );
-
-    // No layer sums more than 32 products of magnitude below 2^15, so the
-    // pair sum is exact in 22 bits.
-    always_ff @(posedge sum_clk) begin
-        pair_sum <= 22'(accum_even + accum_odd);
-    end
-
-    // ------------------------------------------------------------------
-    // Requantization shift
+    // Lane-pair sum and requantization shift
     // ------------------------------------------------------------------
 
     dms_clock_gate u_scale_gate (
@@ -55,16 +35,20 @@ module dms_tile_neuron (
         .gated_clk   (scale_clk)
     );
 
+    // No layer sums more than 32 products of magnitude below 2^15, so the
+    // pair sum is exact in 22 bits.
     // The sum is shifted by one place less than the layer's shift, and the
     // rounding half is added as a carry in the next stage, which gives
     // (s + 2^(sh-1)) >>> sh for every shift including zero.
     // Clipping to 16 bits changes no result, because a clipped value stays
     // beyond 4095 or below zero even after the largest residual (7140).
-    // The shift is computed inside the clocked block, so that simulators
-    // evaluate it only at the gated edge.
+    // Sum and shift are computed inside the clocked block, so that
+    // simulators evaluate them only at the gated edge.
     always_ff @(posedge scale_clk) begin
+        logic signed [21:0] pair_sum;
         logic signed [22:0] shifted;
         logic               in_range;
+        pair_sum = 22'(accum_even + accum_odd);
         shifted = $signed({pair_sum, 1'b0}) >>> shift;
         in_range = (shifted[22:15] == {8{shifted[15]}});
         scaled <= in_range ? shifted[15:0] : {shifted[22], {15{~shifted[22]}}};
