@@ -55,38 +55,49 @@ module dms_front (
     // Input queue
     // ==================================================================
 
-    logic [1:0]           queue_clk;
-    logic                 queue_write;
-    logic                 queue_read;
+    logic                 head_clk;
+    logic                 second_clk;
     logic [1:0]           queue_count;
     logic [1:0]           queue_count_next;
     logic                 accept;
     logic                 pop;
     logic                 head_valid;
     logic [BEAT_BITS-1:0] head;
+    logic [BEAT_BITS-1:0] second;
     logic [47:0]          head_data;
     logic                 head_sof;
     logic                 head_eol;
 
     assign accept = mos_valid & mos_ready;
 
-    for (genvar e = 0; e < 2; e++) begin : g_queue
-        logic [BEAT_BITS-1:0] entry;
+    // The head beat always sits in one register, so the issue decision
+    // starts from flip-flops and not from a read multiplexer.
+    dms_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (pop | (accept & (queue_count == 2'd0))),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
 
-        dms_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (accept & (queue_write == 1'(e))),
-            .test_enable (scan_en),
-            .gated_clk   (queue_clk[e])
-        );
+    always_ff @(posedge head_clk) begin
+        if (queue_count == 2'd2)
+            head <= second;
+        else
+            head <= {mos_eol, mos_sof, mos_data};
+    end
 
-        always_ff @(posedge queue_clk[e]) begin
-            entry <= {mos_eol, mos_sof, mos_data};
-        end
+    dms_clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (accept & (queue_count != 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+        second <= {mos_eol, mos_sof, mos_data};
     end
 
     assign head_valid = queue_count != 2'd0;
-    assign head = queue_read ? g_queue[1].entry : g_queue[0].entry;
     assign head_data = head[47:0];
     assign head_sof = head[48];
     assign head_eol = head[49];
@@ -94,17 +105,10 @@ module dms_front (
     assign queue_count_next = queue_count + 2'(accept) - 2'(pop);
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             queue_count <= 2'd0;
-            queue_write <= 1'b0;
-            queue_read  <= 1'b0;
-        end else begin
+        else
             queue_count <= queue_count_next;
-            if (accept)
-                queue_write <= ~queue_write;
-            if (pop)
-                queue_read <= ~queue_read;
-        end
     end
 
     // ==================================================================
@@ -209,7 +213,7 @@ module dms_front (
     logic [8:0]  column;
     logic [10:0] row;
     logic [2:0]  line_buffer;
-    logic [6:0]  line_columns;
+    logic [8:0]  line_last_column;
     logic [10:0] line_last_row;
     logic [11:0] line_black;
     logic [7:0]  line_gain;
@@ -227,11 +231,9 @@ module dms_front (
     logic        short_line;
     logic        long_line;
     logic        no_frame;
-    logic [8:0]  column_last;
     logic        column_at_end;
 
-    assign column_last = 9'({line_columns, 3'b000} - 10'd1);
-    assign column_at_end = column == column_last;
+    assign column_at_end = column == line_last_column;
 
     always_comb begin
         pop         = 1'b0;
@@ -292,11 +294,11 @@ module dms_front (
     );
 
     always_ff @(posedge line_settings_clk) begin
-        line_columns  <= descriptor_line_entry[41:35];
-        line_last_row <= descriptor_line_entry[34:24];
-        line_black    <= descriptor_line_entry[23:12];
-        line_gain     <= descriptor_line_entry[11:4];
-        line_shift    <= descriptor_line_entry[3:0];
+        line_last_column <= 9'({descriptor_line_entry[41:35], 3'b000} - 10'd1);
+        line_last_row    <= descriptor_line_entry[34:24];
+        line_black       <= descriptor_line_entry[23:12];
+        line_gain        <= descriptor_line_entry[11:4];
+        line_shift       <= descriptor_line_entry[3:0];
     end
 
     dms_clock_gate u_last_sample_gate (
@@ -310,8 +312,9 @@ module dms_front (
         last_sample <= head_data[47:36];
     end
 
+    // Line buffer of the open line, taken while the line has not started
     always_ff @(posedge clk) begin
-        if (claim)
+        if (column == 9'd0)
             line_buffer <= write_buffer;
     end
 
@@ -390,7 +393,7 @@ module dms_front (
     logic [8:0]  convert_column;
     logic        convert_line_end;
     logic [11:0] convert_level [4];
-    logic [7:0]  convert_gain;
+    logic [7:0]  convert_gain [4];
     logic [3:0]  convert_shift;
     logic        convert_clk;
 
@@ -400,6 +403,7 @@ module dms_front (
     logic        scale_line_end;
     logic [19:0] scale_product [4];
     logic [3:0]  scale_shift;
+    logic        scale_round;
     logic        scale_clk;
 
     logic [7:0]  sample_out [4];
@@ -408,9 +412,10 @@ module dms_front (
     logic        store_clk;
 
     assign source    = issue_pad ? {4{last_sample}} : head_data;
-    assign use_black = start_frame ? descriptor_line_entry[23:12] : line_black;
-    assign use_gain  = start_frame ? descriptor_line_entry[11:4] : line_gain;
-    assign use_shift = start_frame ? descriptor_line_entry[3:0] : line_shift;
+    // A beat issued while no frame is open is the first of a new frame
+    assign use_black = frame_open ? line_black : descriptor_line_entry[23:12];
+    assign use_gain  = frame_open ? line_gain : descriptor_line_entry[11:4];
+    assign use_shift = frame_open ? line_shift : descriptor_line_entry[3:0];
 
     // issued beat with its frame's settings
     dms_clock_gate u_beat_gate (
@@ -425,12 +430,39 @@ module dms_front (
         beat_black    <= use_black;
         beat_gain     <= use_gain;
         beat_shift    <= use_shift;
-        beat_buffer   <= claim ? write_buffer : line_buffer;
+        beat_buffer   <= (column == 9'd0) ? write_buffer : line_buffer;
         beat_column   <= column;
         beat_line_end <= line_end;
     end
 
-    // black level
+    // black level, one clock gate per sample so that each sample keeps its
+    // own gain copy and the multiplier inputs stay at a low fanout
+    for (genvar s = 0; s < 4; s++) begin : g_convert
+        logic        sample_clk;
+        logic [11:0] level;
+        logic [7:0]  gain;
+
+        dms_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (beat_valid),
+            .test_enable (scan_en),
+            .gated_clk   (sample_clk)
+        );
+
+        always_ff @(posedge sample_clk) begin
+            logic [12:0] difference;
+            difference = {1'b0, beat_samples[12*s +: 12]} - {1'b0, beat_black};
+            if (difference[12])
+                level <= 12'd0;
+            else
+                level <= difference[11:0];
+            gain <= beat_gain;
+        end
+
+        assign convert_level[s] = level;
+        assign convert_gain[s] = gain;
+    end
+
     dms_clock_gate u_convert_gate (
         .clk         (clk),
         .enable      (beat_valid),
@@ -439,20 +471,13 @@ module dms_front (
     );
 
     always_ff @(posedge convert_clk) begin
-        for (int s = 0; s < 4; s++) begin
-            if (beat_samples[12*s +: 12] > beat_black)
-                convert_level[s] <= beat_samples[12*s +: 12] - beat_black;
-            else
-                convert_level[s] <= 12'd0;
-        end
-        convert_gain     <= beat_gain;
         convert_shift    <= beat_shift;
         convert_buffer   <= beat_buffer;
         convert_column   <= beat_column;
         convert_line_end <= beat_line_end;
     end
 
-    // gain, as two partial products and their sum
+    // gain, as two partial products from balanced adder trees, and their sum
     logic        partial_valid;
     logic [2:0]  partial_buffer;
     logic [8:0]  partial_column;
@@ -471,8 +496,11 @@ module dms_front (
 
     always_ff @(posedge partial_clk) begin
         for (int s = 0; s < 4; s++) begin
-            partial_low[s]  <= convert_level[s] * convert_gain[3:0];
-            partial_high[s] <= convert_level[s] * convert_gain[7:4];
+            logic [15:0] term [8];
+            for (int b = 0; b < 8; b++)
+                term[b] = {4'd0, convert_level[s] & {12{convert_gain[s][b]}}};
+            partial_low[s]  <= ((term[0] + (term[1] << 1)) + ((term[2] << 2) + (term[3] << 3)));
+            partial_high[s] <= ((term[4] + (term[5] << 1)) + ((term[6] << 2) + (term[7] << 3)));
         end
         partial_shift    <= convert_shift;
         partial_buffer   <= convert_buffer;
@@ -490,13 +518,20 @@ module dms_front (
     always_ff @(posedge scale_clk) begin
         for (int s = 0; s < 4; s++)
             scale_product[s] <= 20'(partial_low[s]) + {partial_high[s], 4'd0};
-        scale_shift    <= partial_shift;
+
+        // one place less than S, so that rounding is a carry in
+        if (partial_shift == 4'd0)
+            scale_shift <= 4'd0;
+        else
+            scale_shift <= partial_shift - 4'd1;
+        scale_round    <= partial_shift != 4'd0;
+
         scale_buffer   <= partial_buffer;
         scale_column   <= partial_column;
         scale_line_end <= partial_line_end;
     end
 
-    // shift by one place less than S, so that rounding is a carry in
+    // rounding shift
     logic        shift_valid;
     logic [2:0]  shift_buffer;
     logic [8:0]  shift_column;
@@ -513,13 +548,9 @@ module dms_front (
     );
 
     always_ff @(posedge shift_clk) begin
-        for (int s = 0; s < 4; s++) begin
-            if (scale_shift == 4'd0)
-                shift_value[s] <= scale_product[s];
-            else
-                shift_value[s] <= scale_product[s] >> (scale_shift - 4'd1);
-        end
-        shift_round    <= scale_shift != 4'd0;
+        for (int s = 0; s < 4; s++)
+            shift_value[s] <= scale_product[s] >> scale_shift;
+        shift_round    <= scale_round;
         shift_buffer   <= scale_buffer;
         shift_column   <= scale_column;
         shift_line_end <= scale_line_end;

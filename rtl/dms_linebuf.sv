@@ -31,10 +31,14 @@ module dms_linebuf (
     // ==================================================================
 
     logic [2:0] held_rows;
-    logic [2:0] held_next;
+    logic [2:0] held_kept;
+    logic [2:0] held_claimed;
     logic [3:0] release_sum;
 
-    assign held_next = held_rows + 3'(line_claim) - release_count;
+    // A line claim arrives late in the cycle, so it only selects between
+    // two counts prepared from registers.
+    assign held_kept = held_rows - release_count;
+    assign held_claimed = held_kept + 3'd1;
     assign release_sum = {1'b0, release_buffer} + {1'b0, release_count};
 
     always_ff @(posedge clk) begin
@@ -45,9 +49,14 @@ module dms_linebuf (
             release_buffer <= 3'd0;
             buffer_free    <= 1'b0;
         end else begin
-            held_rows   <= held_next;
+            if (line_claim) begin
+                held_rows   <= held_claimed;
+                buffer_free <= held_claimed != 3'd6;
+            end else begin
+                held_rows   <= held_kept;
+                buffer_free <= held_kept != 3'd6;
+            end
             stored_rows <= stored_rows + 3'(store_valid && store_line_end) - release_count;
-            buffer_free <= held_next != 3'd6;
 
             if (line_claim) begin
                 if (write_buffer == 3'd5)

@@ -50,24 +50,24 @@ module dms_window (
     // Guidance arithmetic
     // ==================================================================
 
-    // Column sums over rows 0-3 and rows 1-4, each one carry-save sum
+    // Column sums over rows 0-3 and rows 1-4, each a balanced pair of adds
     function automatic logic [19:0] column_sums(input logic [7:0] row0, input logic [7:0] row1,
                                                 input logic [7:0] row2, input logic [7:0] row3,
                                                 input logic [7:0] row4);
         logic [9:0] top;
         logic [9:0] bottom;
-        top = 10'(row0) + 10'(row1) + 10'(row2) + 10'(row3);
-        bottom = 10'(row1) + 10'(row2) + 10'(row3) + 10'(row4);
+        top = (10'(row0) + 10'(row1)) + (10'(row2) + 10'(row3));
+        bottom = (10'(row1) + 10'(row2)) + (10'(row3) + 10'(row4));
         return {bottom, top};
     endfunction
 
     // Sums of the four 4x4 sub-windows from five column sums
     function automatic sums_t block_sums(input logic [4:0][9:0] top, input logic [4:0][9:0] bottom);
         sums_t sums;
-        sums[0] = 12'(top[0]) + 12'(top[1]) + 12'(top[2]) + 12'(top[3]);
-        sums[1] = 12'(top[1]) + 12'(top[2]) + 12'(top[3]) + 12'(top[4]);
-        sums[2] = 12'(bottom[0]) + 12'(bottom[1]) + 12'(bottom[2]) + 12'(bottom[3]);
-        sums[3] = 12'(bottom[1]) + 12'(bottom[2]) + 12'(bottom[3]) + 12'(bottom[4]);
+        sums[0] = (12'(top[0]) + 12'(top[1])) + (12'(top[2]) + 12'(top[3]));
+        sums[1] = (12'(top[1]) + 12'(top[2])) + (12'(top[3]) + 12'(top[4]));
+        sums[2] = (12'(bottom[0]) + 12'(bottom[1])) + (12'(bottom[2]) + 12'(bottom[3]));
+        sums[3] = (12'(bottom[1]) + 12'(bottom[2])) + (12'(bottom[3]) + 12'(bottom[4]));
         return sums;
     endfunction
 
@@ -117,14 +117,29 @@ module dms_window (
     logic        start_frame;
     logic        start_load;
     logic [2:0]  rows_needed;
+    logic        five_rows;
+    logic        walk_fresh;
     logic        block_last;
     logic        row_last;
 
     assign block_last = walk_block == 6'(columns - 7'd1);
     assign row_last = block_last && walk_phase == 2'd3;
 
-    // Rows 0, 1, H-2 and H-1 read four distinct rows, the others five
-    assign rows_needed = (walk_row < 11'd2 || walk_row >= last_row - 11'd1) ? 3'd4 : 3'd5;
+    // Rows 0, 1, H-2 and H-1 read four distinct rows, the others five.
+    // This flag and the row buffers of the next load lag the walk by one
+    // cycle. No load starts in that cycle, because it follows either a
+    // load or the frame start (walk_fresh).
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            five_rows  <= 1'b0;
+            walk_fresh <= 1'b0;
+        end else begin
+            five_rows  <= walk_row >= 11'd2 && walk_row < last_row - 11'd1;
+            walk_fresh <= start_frame;
+        end
+    end
+
+    assign rows_needed = five_rows ? 3'd5 : 3'd4;
 
     assign start_frame = !active && !loading && release_count == 3'd0 && frame_ready &&
                          stored_rows >= 3'd4;
@@ -132,7 +147,7 @@ module dms_window (
     // the last layer-1 slot of the group in the buffer has been issued.
     assign stream_free = !stream_busy || (stream_slot && stream_step == 4'd15);
 
-    assign start_load = active && !loading && !window_ready && stream_free &&
+    assign start_load = active && !loading && !walk_fresh && !window_ready && stream_free &&
                         release_count == 3'd0 && stored_rows >= rows_needed;
     assign frame_take = start_frame;
 
@@ -190,6 +205,7 @@ module dms_window (
 
     logic [5:0]  row_select [5];
     logic [2:0]  row_buffer_next [5];
+    logic [2:0]  row_buffer [5];
     logic [3:0]  load_offset;
     logic        fix_left_first;
     logic        fix_left_second;
@@ -222,6 +238,11 @@ module dms_window (
         end
     end
 
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 5; i++)
+            row_buffer[i] <= row_buffer_next[i];
+    end
+
     // Buffers released after the last group of a row
     always_comb begin
         if (!row_last || walk_row < 11'd2 || walk_row == last_row - 11'd1)
@@ -241,7 +262,7 @@ module dms_window (
 
     always_ff @(posedge context_clk) begin
         for (int i = 0; i < 5; i++)
-            row_select[i] <= 6'b000001 << row_buffer_next[i];
+            row_select[i] <= 6'b000001 << row_buffer[i];
         load_offset      <= 4'b0001 << walk_phase;
         fix_left_first   <= walk_block == 6'd0 && walk_phase <= 2'd1;
         fix_left_second  <= walk_block == 6'd0 && walk_phase == 2'd0;
@@ -358,6 +379,7 @@ module dms_window (
     logic [7:0]   fixed_last [5];
     logic [63:0]  row_word [5][4];
     logic [7:0]   row_last_byte [5];
+    logic [7:0]   sum_first [5];
     logic         previous_clk;
     logic         shift_clk;
     logic         last_byte_clk;
@@ -433,6 +455,17 @@ module dms_window (
             row_last_byte[i] <= fixed_last[i];
     end
 
+    // Byte of column sum 0, kept apart so that no select stands before
+    // the adders.
+    always_ff @(posedge previous_clk) begin
+        for (int i = 0; i < 5; i++) begin
+            if (fetch_token[5])
+                sum_first[i] <= fixed_last[i];
+            else
+                sum_first[i] <= fixed_word[i][7:0];
+        end
+    end
+
     // ==================================================================
     // Column sums
     // ==================================================================
@@ -456,8 +489,8 @@ module dms_window (
         for (int j = 0; j < 8; j++) begin
             logic [7:0] byte_of [5];
             for (int i = 0; i < 5; i++) begin
-                if (j == 0 && sum_token[5])
-                    byte_of[i] = row_last_byte[i];
+                if (j == 0)
+                    byte_of[i] = sum_first[i];
                 else
                     byte_of[i] = row_word[i][3][8*j +: 8];
             end
