@@ -298,20 +298,7 @@ module dms_seq (
     // Tile control word and settings
     // ==================================================================
 
-    logic [17:0] frame_settings;
-    logic        frame_clk;
     logic        settings_clk;
-
-    dms_clock_gate u_frame_gate (
-        .clk         (clk),
-        .enable      (take && group_first),
-        .test_enable (scan_en),
-        .gated_clk   (frame_clk)
-    );
-
-    always_ff @(posedge frame_clk) begin
-        frame_settings <= {group_shift1, group_shift2, group_shift3, group_res_gain};
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -336,6 +323,8 @@ module dms_seq (
         .gated_clk   (settings_clk)
     );
 
+    // The window builder's copy changes only at the next frame start, which
+    // lies rows behind this frame's first group, so it is taken directly.
     always_ff @(posedge settings_clk) begin
         if (!rst_n) begin
             set_shift1   <= 5'd8;
@@ -343,10 +332,10 @@ module dms_seq (
             set_shift3   <= 5'd6;
             set_res_gain <= 3'd4;
         end else begin
-            set_shift1   <= frame_settings[17:13];
-            set_shift2   <= frame_settings[12:8];
-            set_shift3   <= frame_settings[7:3];
-            set_res_gain <= frame_settings[2:0];
+            set_shift1   <= group_shift1;
+            set_shift2   <= group_shift2;
+            set_shift3   <= group_shift3;
+            set_res_gain <= group_res_gain;
         end
     end
 
