@@ -314,11 +314,13 @@ module dms_tile #(
     logic [4:0]                shift;
     logic [12*NEURONS-1:0]     level;
 
-    always_comb begin
-        case (accum_layer)
-            2'd1:    shift = in_shift1;
-            2'd2:    shift = in_shift2;
-            default: shift = in_shift3;
+    // The layer's shift is chosen one stage early, in the accumulate
+    // stage, so that the 16 shifters start from a register.
+    always_ff @(posedge core_clk) begin
+        case (mul_layer)
+            2'd1:    shift <= in_shift1;
+            2'd2:    shift <= in_shift2;
+            default: shift <= in_shift3;
         endcase
     end
 
