@@ -20,7 +20,7 @@ module dms_collect (
 
     localparam int PIXELS = 8;
 
-    logic [PIXELS-1:0] beat_select;
+    logic [2:0]        index;
     logic              pending;
     logic              beat_load;
     logic              beat_taken;
@@ -39,14 +39,14 @@ module dms_collect (
     // until the last beat of the group has been taken.
     assign beat_taken   = band_valid & band_ready;
     assign beat_load    = pending & (~band_valid | band_ready);
-    assign last_beat    = beat_select[PIXELS-1];
+    assign last_beat    = (index == 3'(PIXELS - 1));
     assign pending_next = capture | (pending & ~(beat_load & last_beat));
     assign valid_next   = beat_load | (band_valid & ~beat_taken);
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             pending      <= 1'b0;
-            beat_select  <= PIXELS'(1);
+            index        <= 3'd0;
             band_valid   <= 1'b0;
             collect_free <= 1'b1;
         end else begin
@@ -54,9 +54,9 @@ module dms_collect (
             band_valid   <= valid_next;
             collect_free <= ~pending_next & ~valid_next;
             if (capture)
-                beat_select <= PIXELS'(1);
+                index <= 3'd0;
             else if (beat_load)
-                beat_select <= {beat_select[PIXELS-2:0], 1'b0};
+                index <= index + 3'd1;
         end
     end
 
@@ -75,12 +75,10 @@ module dms_collect (
     // that column with i in bits 4:2.
     always_ff @(posedge output_clk) begin
         logic [191:0] pixel;
-        logic [2:0]   index;
         pixel = 192'd0;
-        index = 3'd0;
         for (int p = 0; p < PIXELS; p++) begin
-            pixel = pixel | ({192{beat_select[p]}} & res_data[192*p +: 192]);
-            index = index | ({3{beat_select[p]}} & 3'(p));
+            if (index == 3'(p))
+                pixel = pixel | res_data[192*p +: 192];
         end
         band_data <= pixel;
         band_row  <= capture_row;
