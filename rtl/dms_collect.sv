@@ -9,7 +9,9 @@ module dms_collect (
     input  logic [1535:0] res_data,
     input  logic          capture,
     input  logic [10:0]   capture_row,
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [10:0]   capture_col,
+    // verilator lint_on UNUSEDSIGNAL
     output logic          collect_free,
     output logic          band_valid,
     input  logic          band_ready,
