@@ -98,4 +98,4 @@ $(TOP_DIR)/4_groute.odb: $(TOP_STAMPS)/groute
 # ======================================================================
 
 top-place-check: $(TOP_DIR)/3_place.odb
-	$(TOP_ENV) $(OPENROAD) scripts/check_floorplan_top.tcl $(TOP_DIR)/3_place.odb
+	$(TOP_ENV) TOP_CHECK_DB=$(TOP_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan_top.tcl

@@ -17,6 +17,28 @@ proc um {value} { return [ord::microns_to_dbu $value] }
 proc snap {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
 
 # ======================================================================
+# Cell area by fence
+# ======================================================================
+
+# Cell area of each fence's members, from the synthesized netlist
+# Cells of the top module itself join no fence and stand in the strips.
+proc member_of {name} {
+    if {[string match "u_passthru/*stage1*" $name]} { return west_stage }
+    if {[string match "u_passthru/*stage2*" $name]} { return collector }
+    if {[string match "u_collect/*" $name]}         { return collector }
+    if {[string first "/" $name] < 0}               { return strips }
+    return hub
+}
+
+array set member_area {hub 0.0 west_stage 0.0 collector 0.0 strips 0.0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set member_area([member_of [$inst getName]]) [expr {$member_area([member_of [$inst getName]]) + $area}]
+}
+
+# ======================================================================
 # Sizes
 # ======================================================================
 
@@ -38,22 +60,33 @@ set spine        10.0
 set collector    15.0
 set utilization  0.54
 
-set pair_column  [expr {2 * ($halo + $sram_width) + $pin_channel}]
-set hub_width    [expr {2 * $pair_column}]
-set tiles_x      [snap [expr {$hub_width + 0.5}] $macro_grid]
-set tile_pitch   [snap [expr {$tile_width + $tile_channel}] $macro_grid]
-set tiles_end    [expr {$tiles_x + 3 * $tile_pitch + $tile_width}]
-set die_width    [snap [expr {$tiles_end + $collector}] $macro_grid]
 # place_macro moves a macro by up to one track pitch to put its pins on
 # the tracks, so the north row starts a little below the top edge.
 set die_height   [snap [expr {2 * $tile_height + $spine + 0.1}] $row_height]
 set north_y      [expr {$die_height - $tile_height - 0.1}]
 
+# The hub logic fills one box over the west column's SRAMs, from their
+# halo to the top edge, beside the pass-through stage 1 strip on the west
+# edge. The west column is widened when the two need more than its width.
+set pair_column  [expr {2 * ($halo + $sram_width) + $pin_channel}]
+set level_1      [snap [expr {$line_height + 2 * $halo}] $macro_grid]
+set hub_box_y    [snap [expr {$level_1 + $line_height + $halo}] $row_height]
+set endcap_width [ord::dbu_to_microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+set flop_width   [ord::dbu_to_microns [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth]]
+set west_stage_width [snap [expr {2 * $flop_width + $endcap_width}] 0.054]
+set hub_box_x    [snap [expr {$west_stage_width + $member_area(hub) / $utilization / ($die_height - $hub_box_y) + $endcap_width}] 0.054]
+set west_column  [expr {max($pair_column, $hub_box_x)}]
+set hub_width    [expr {$west_column + $pair_column}]
+
+set tiles_x      [snap [expr {$hub_width + 0.5}] $macro_grid]
+set tile_pitch   [snap [expr {$tile_width + $tile_channel}] $macro_grid]
+set tiles_end    [expr {$tiles_x + 3 * $tile_pitch + $tile_width}]
+set die_width    [snap [expr {$tiles_end + $collector}] $macro_grid]
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "outline %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # ======================================================================
 # Tiles
@@ -105,8 +138,7 @@ if {[llength $lines] != 6 || [llength $banks] != 4} {
 # West column: two line-buffer pairs at the south end; the hub logic
 # takes its spare height in the north.
 set west_x  $halo
-set east_x  [expr {$pair_column + $halo}]
-set level_1 [snap [expr {$line_height + 2 * $halo}] $macro_grid]
+set east_x  [expr {$west_column + $halo}]
 place_pair [lindex $lines 2] [lindex $lines 3] $west_x 0
 place_pair [lindex $lines 4] [lindex $lines 5] $west_x $level_1
 
@@ -117,57 +149,23 @@ place_pair [lindex $lines 0] [lindex $lines 1] $east_x 0
 place_pair [lindex $banks 2] [lindex $banks 3] $east_x $level_1
 place_pair [lindex $banks 0] [lindex $banks 1] $east_x $level_2
 
-set west_top [expr {$level_1 + $line_height + $halo}]
 set east_top [expr {$level_2 + $bank_height + $halo}]
-
-# ======================================================================
-# Taps
-# ======================================================================
-
-# Rows stop just short of every tile, so that the 4 um channels between
-# tiles keep rows for repeaters. The SRAMs carry their own 2 um halos.
-set row_halo 0.5
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $row_halo -halo_width_y $row_halo
 
 # ======================================================================
 # Fenced regions
 # ======================================================================
 
-# Cell area of each fence's members, from the synthesized netlist
-# Cells of the top module itself join no fence and stand in the strips.
-proc member_of {name} {
-    if {[string match "u_passthru/*stage1*" $name]} { return west_stage }
-    if {[string match "u_passthru/*stage2*" $name]} { return collector }
-    if {[string match "u_collect/*" $name]}         { return collector }
-    if {[string first "/" $name] < 0}               { return strips }
-    return hub
-}
+# Hub and pass-through stage 1: the box over the west column, with stage 1
+# in a strip along the west edge, two scan flops wide after the end cap
+set west_stage_high  [snap [expr {$member_area(west_stage) / $utilization / ($west_stage_width - $endcap_width)}] $row_height]
+set west_stage_y     [snap [expr {($hub_box_y + $die_height - $west_stage_high) / 2}] $row_height]
+set west_stage_box   [list 0 $west_stage_y $west_stage_width [expr {$west_stage_y + $west_stage_high}]]
+set hub_box          [list $west_stage_width $hub_box_y $hub_box_x $die_height]
 
-array set member_area {hub 0.0 west_stage 0.0 collector 0.0 strips 0.0}
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    set member_area([member_of [$inst getName]]) [expr {$member_area([member_of [$inst getName]]) + $area}]
-}
-
-# Hub: both pin channels and a box in the north of the west column
-set west_channel [list [expr {$west_x + $sram_width}] 0 [expr {$west_x + $sram_width + $pin_channel}] $west_top]
-set east_channel [list [expr {$east_x + $sram_width}] 0 [expr {$east_x + $sram_width + $pin_channel}] $east_top]
-set channel_area [expr {$pin_channel * ($west_top + $east_top)}]
-set hub_box_area [expr {$member_area(hub) / $utilization - $channel_area}]
-set hub_box_y    [snap [expr {$die_height - $hub_box_area / $pair_column}] $row_height]
-if {$hub_box_y < $west_top} {
-    error [format "hub logic needs %.0f um2 and does not fit over the west SRAMs" $hub_box_area]
-}
-
-# Pass-through stage 1: a strip on the west edge beside the hub box
-# The strip is widened by the end cap that starts every row.
-set endcap_width     [ord::dbu_to_microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
-set west_stage_width [snap [expr {$member_area(west_stage) / $utilization / ($die_height - $hub_box_y) + $endcap_width}] 0.054]
-set west_stage_box   [list 0 $hub_box_y $west_stage_width $die_height]
-set hub_box          [list $west_stage_width $hub_box_y $pair_column $die_height]
+# SRAM pin channels stay open for the hold buffers on the SRAM inputs.
+set pin_channels [list \
+    [list [expr {$west_x + $sram_width}] 0 [expr {$west_x + $sram_width + $pin_channel}] [expr {$hub_box_y - $halo}]] \
+    [list [expr {$east_x + $sram_width}] 0 [expr {$east_x + $sram_width + $pin_channel}] $east_top]]
 
 # Collector and pass-through stage 2: the east column, centred on the spine
 set collector_x      [snap [expr {$tiles_end + 0.5}] 0.054]
@@ -196,14 +194,14 @@ proc create_fence {name boxes pattern} {
     puts [format "fence %-10s %6d cells" $name $count]
 }
 
-create_fence hub        [list $hub_box $west_channel $east_channel] hub
+create_fence hub        [list $hub_box] hub
 create_fence west_stage [list $west_stage_box] west_stage
 create_fence collector  [list $collector_box] collector
 
 # Repeater strips: open rows in the middle of the spine and of every
 # channel between tiles, for the buffers of the long buses.
-set spine_strip  2.7
-set channel_strip 1.08
+set spine_strip   2.7
+set channel_strip 1.62
 set spine_y      [snap [expr {$die_height / 2 - $spine_strip / 2}] $row_height]
 set strips [list [list $tiles_x $spine_y $collector_x [expr {$spine_y + $spine_strip}]]]
 for {set column 0} {$column < 3} {incr column} {
@@ -215,6 +213,7 @@ for {set column 0} {$column < 3} {incr column} {
 # The placement stage hands new buffers to the fences, and needs the
 # strips for that.
 odb::dbStringProperty_create [ord::get_db_block] repeater_strips $strips
+odb::dbStringProperty_create [ord::get_db_block] pin_channels $pin_channels
 
 # ======================================================================
 # Placement blockages
@@ -223,7 +222,7 @@ odb::dbStringProperty_create [ord::get_db_block] repeater_strips $strips
 # Every free spot outside the fences and strips is blocked, so that the
 # top's logic stays packed at its planned density and the rest of the
 # area stays for routing.
-set open_boxes [concat [list $hub_box $west_channel $east_channel $west_stage_box $collector_box] $strips]
+set open_boxes [concat [list $hub_box $west_stage_box $collector_box] $strips $pin_channels]
 
 # Macros hold no rows, so they need no blockage, and the global placer
 # would count a blockage on top of a macro twice.
@@ -270,16 +269,39 @@ for {set j 0} {$j < [llength $ys] - 1} {incr j} {
     }
 }
 
+# ======================================================================
+# Taps
+# ======================================================================
+
+# Rows stop just short of every tile, so that the 4 um channels between
+# tiles keep rows for repeaters. The SRAMs carry their own 2 um halos,
+# and rows under the placement blockages are cut away with their taps.
+set row_halo 0.5
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $row_halo -halo_width_y $row_halo
+
+# Utilization over the fences and repeater strips; the pin channels are
+# kept clear for hold buffers and count apart.
 set fenced_area 0.0
-foreach box $open_boxes {
+foreach box [concat [list $hub_box $west_stage_box $collector_box] $strips] {
     lassign $box x0 y0 x1 y1
     set fenced_area [expr {$fenced_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
+set channel_area 0.0
+foreach box $pin_channels {
+    lassign $box x0 y0 x1 y1
+    set channel_area [expr {$channel_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
 set cell_area [expr {$member_area(hub) + $member_area(west_stage) + $member_area(collector) + $member_area(strips)}]
-puts [format "top cells %.0f um2 in %.0f um2 of fences and strips (%.1f%%), %.0f um2 blocked" \
-    $cell_area $fenced_area [expr {100 * $cell_area / $fenced_area}] $blocked_area]
-foreach name {hub west_stage collector strips} {
-    puts [format "  %-10s %7.1f um2 of cells" $name $member_area($name)]
+puts [format "outline %.3f x %.3f um, aspect %.2f, west column %.2f um, hub %.2f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $west_column $hub_width]
+puts [format "top cells %.0f um2 in %.0f um2 of fences and strips (%.1f%%), pin channels %.0f um2, %.0f um2 blocked" \
+    $cell_area $fenced_area [expr {100 * $cell_area / $fenced_area}] $channel_area $blocked_area]
+foreach {name box} [list hub $hub_box west_stage $west_stage_box collector $collector_box] {
+    lassign $box x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "  %-10s %7.1f um2 of cells in %7.1f um2 (%.1f x %.1f um), %.1f%%" \
+        $name $member_area($name) $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100 * $member_area($name) / $area}]]
 }
 
 # ======================================================================
@@ -294,23 +316,27 @@ proc bus {name width} {
 
 # The pass-through is split by row: bits 0 to 127 cross over the north
 # tiles, bits 128 to 255 over the south tiles.
-set west_low  [expr {$hub_box_y + 2}]
-set west_mid  [expr {($hub_box_y + $die_height) / 2}]
+set stage_low  [lindex $west_stage_box 1]
+set stage_mid  [expr {$stage_low + $west_stage_high / 2}]
+set stage_high [lindex $west_stage_box 3]
 set north_pt_in  [concat pt_in_valid [lrange [bus pt_in_data 256] 0 127]]
 set south_pt_in  [lrange [bus pt_in_data 256] 128 255]
 set mosaic       [concat mos_valid mos_ready mos_sof mos_eol [bus mos_data 48]]
-set_io_pin_constraint -region left:[expr {$west_mid + 6}]-[expr {$die_height - 2}] -pin_names $north_pt_in
-set_io_pin_constraint -region left:[expr {$west_mid - 6}]-[expr {$west_mid + 6}] -pin_names $mosaic
-set_io_pin_constraint -region left:$west_low-[expr {$west_mid - 6}] -pin_names $south_pt_in
+set_io_pin_constraint -region left:$stage_mid-$stage_high -pin_names $north_pt_in
+set_io_pin_constraint -region left:$stage_low-$stage_mid -pin_names $south_pt_in
+set_io_pin_constraint -region left:[expr {$stage_high + 2}]-[expr {$die_height - 2}] -pin_names $mosaic
 
 set north_pt_out [concat pt_out_valid [lrange [bus pt_out_data 256] 0 127]]
 set south_pt_out [lrange [bus pt_out_data 256] 128 255]
 set band         [concat band_valid band_ready [bus band_data 192] [bus band_row 11] [bus band_col 11]]
-set spine_top    [expr {$north_y - 1}]
-set spine_bottom [expr {$tile_height + 1}]
-set_io_pin_constraint -region right:[expr {$north_y + 20}]-[expr {$die_height - 5}] -pin_names $north_pt_out
-set_io_pin_constraint -region right:[expr {$tile_height - 40}]-[expr {$north_y + 20}] -pin_names $band
-set_io_pin_constraint -region right:5-[expr {$tile_height - 40}] -pin_names $south_pt_out
+# East pins stay beside the collector column, which holds the output
+# registers of both interfaces.
+set east_step [expr {$collector_height / 3}]
+set east_1    [expr {$collector_y + $east_step}]
+set east_2    [expr {$collector_y + 2 * $east_step}]
+set_io_pin_constraint -region right:$east_2-[expr {$collector_y + $collector_height}] -pin_names $north_pt_out
+set_io_pin_constraint -region right:$east_1-$east_2 -pin_names $band
+set_io_pin_constraint -region right:$collector_y-$east_1 -pin_names $south_pt_out
 
 set register_port [concat cfg_req cfg_we cfg_ack [bus cfg_addr 16] [bus cfg_wdata 32] [bus cfg_rdata 32]]
 set_io_pin_constraint -region top:2-[expr {$pair_column - 2}] -pin_names $register_port
