@@ -74,9 +74,11 @@ proc load_tile {path} {
 
 set site          asap7sc7p5t
 set utilization   0.58
-# 408 rows, and a multiple of the M4 pitch, so that an MX copy keeps its
-# east pins on the top's tracks.
-set die_height    110.16
+# 512 rows, and a multiple of the M4 pitch, so that an MX copy keeps its
+# east pins on the top's tracks. The height sets the tile's shape: two rows
+# of four tiles, the hub and the collector column then give the top its
+# outline of about 1.3:1 (specification, section 8).
+set die_height    138.24
 set core_margin_y 0.54
 set core_margin_x 0.432
 set width_grid    0.432
