@@ -190,17 +190,41 @@ module dms_tile #(
     // Lanes 0 to 15 take the even input of a step, lanes 16 to 31 the odd
     // one. Every lane registers its own copy of the operand, so that the
     // multipliers start from a local register instead of a 16-lane net.
+    // One gate per stage serves all 32 lanes, which share its enable.
+    logic operand_clk;
+    logic product_clk;
+    logic accum_clk;
+
+    dms_clock_gate u_operand_gate (
+        .clk         (core_clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    dms_clock_gate u_product_gate (
+        .clk         (core_clk),
+        .enable      (operand_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    dms_clock_gate u_accum_gate (
+        .clk         (core_clk),
+        .enable      (mul_valid),
+        .test_enable (scan_en),
+        .gated_clk   (accum_clk)
+    );
+
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic [23:0] lane_accum;
 
         dms_tile_lane u_lane (
-            .clk            (core_clk),
-            .scan_en        (scan_en),
-            .operand_enable (in_valid),
+            .operand_clk    (operand_clk),
             .operand_next   (operand_pair[9*(l / NEURONS) +: 9]),
-            .product_enable (operand_valid),
+            .product_clk    (product_clk),
             .weight         (weight[8*l +: 8]),
-            .accum_enable   (mul_valid),
+            .accum_clk      (accum_clk),
             .accum_first    (mul_first),
             .accum          (lane_accum)
         );
