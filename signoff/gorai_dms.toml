@@ -37,7 +37,7 @@ name = "fakeram_256x128"
 name = "dms_tile"
 lef  = "build/dms_tile/views/dms_tile.lef"
 gds  = "build/dms_tile/6_final.gds"
-lib  = { slow = "build/dms_tile/views/dms_tile_SS.lib", typical = "build/dms_tile/views/dms_tile_TT.lib", fast = "build/dms_tile/views/dms_tile_FF.lib" }
+lib  = { slow = "build/dms_tile/views/dms_tile_slow.lib", typical = "build/dms_tile/views/dms_tile_typical.lib", fast = "build/dms_tile/views/dms_tile_fast.lib" }
 
 # ======================================================================
 # Crossings
