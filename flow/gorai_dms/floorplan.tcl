@@ -274,9 +274,35 @@ for {set j 0} {$j < [llength $ys] - 1} {incr j} {
 # ======================================================================
 
 # Rows stop just short of every tile, so that the 4 um channels between
-# tiles keep rows for repeaters. The SRAMs carry their own 2 um halos,
-# and rows under the placement blockages are cut away with their taps.
+# tiles keep rows for repeaters. The SRAMs carry their own 2 um halos.
+# Rows are kept only inside the fences, strips and pin channels, so that
+# no tap stands under a placement blockage.
 set row_halo 0.5
+set block    [ord::get_db_block]
+set site     [expr {[um 0.054]}]
+set row_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y   [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set spans {}
+    foreach open $open_boxes {
+        lassign $open x0 y0 x1 y1
+        if {$y <= $y0 || $y >= $y1} continue
+        set start [expr {max([$box xMin], int(ceil(double([um $x0]) / $site)) * $site)}]
+        set end   [expr {min([$box xMax], int(floor(double([um $x1]) / $site)) * $site)}]
+        if {$end - $start >= 4 * $site} { lappend spans [list $start $end] }
+    }
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set master [$row getSite]
+    set row_y  [$box yMin]
+    odb::dbRow_destroy $row
+    foreach span $spans {
+        lassign $span start end
+        odb::dbRow_create $block ${name}_[incr row_count] $master $start $row_y $orient HORIZONTAL \
+            [expr {($end - $start) / $site}] $site
+    }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $row_halo -halo_width_y $row_halo
 

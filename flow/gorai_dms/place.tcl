@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------
+# place.tcl    Placement and timing repair of the top
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/2_floorplan.odb
+read_constraints $::env(TOP_FUNC_SDC)
+set_top_wire_rc
+
+# Buffers from repair join no fence. Each new cell goes to the fence
+# nearest to it, unless a repeater strip is nearer, so that legalization
+# never carries it far from where repair put it.
+proc distance_to_box {x y box} {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+proc claim_new_cells {} {
+    set block  [ord::get_db_block]
+    set strips [[odb::dbStringProperty_find $block repeater_strips] getValue]
+    set claimed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set best [lindex [lsort -real -index 0 [lmap strip $strips {list [distance_to_box $x $y $strip] strip}]] 0]
+        foreach region [$block getRegions] {
+            foreach rect [$region getBoundaries] {
+                set fence [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {ord::dbu_to_microns $value}]
+                set distance [distance_to_box $x $y $fence]
+                if {$distance < [lindex $best 0]} { set best [list $distance $region] }
+            }
+        }
+        if {[lindex $best 1] ne "strip"} {
+            [[lindex $best 1] getGroups] addInst $inst
+            incr claimed
+        }
+    }
+    puts "claimed $claimed new cells for the fences"
+}
+
+# Chains follow the clock domains: the first chains of the top take the
+# core_clk flops, the last one the cfg_clk flops. Each domain is split by
+# x and every chain runs in a U from its scan port.
+proc stitch_domain {clock first chains} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach cell [all_registers -clock $clock -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst]
+    }
+    set flops [lsort -real -index 0 $flops]
+    set total [llength $flops]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port  [expr {$first + $chain}]
+        set order [scan_order_u [lrange $flops [expr {$chain * $total / $chains}] \
+            [expr {($chain + 1) * $total / $chains - 1}]] 2.16]
+        set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+        foreach flop $order {
+            set inst [lindex $flop 2]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set out_term [$block findBTerm "scan_out\[$port\]"]
+        set tied [$out_term getNet]
+        $out_term disconnect
+        scan_remove_ties $tied
+        $out_term connect $previous
+        puts "chain $port on $clock: [llength $order] flops"
+    }
+}
+
+proc report_stage {title} {
+    puts "\n==== $title"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    puts [format "cell area %.0f um2" [cell_area]]
+}
+
+# ======================================================================
+# Global placement
+# ======================================================================
+
+# The global placer charges every placement blockage of the die against
+# each fence's own area (GPL-0304 on the small fences), so the blockages
+# are lifted for global placement and put back before any legalization.
+set blockages {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+
+global_placement -density 0.70 -timing_driven -skip_io
+
+foreach box $blockages {
+    odb::dbBlockage_create [ord::get_db_block] {*}$box
+}
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+source flow/common/scan_stitch.tcl
+stitch_domain core_clk 16 4
+stitch_domain cfg_clk 20 1
+estimate_parasitics -placement
+report_stage "global placement"
+
+# ======================================================================
+# Electrical repair
+# ======================================================================
+
+repair_design
+claim_new_cells
+detailed_placement -max_displacement {60 60}
+estimate_parasitics -placement
+report_stage "electrical repair"
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+
+repair_timing -setup -setup_margin 10
+claim_new_cells
+detailed_placement -max_displacement {60 60}
+estimate_parasitics -placement
+report_stage "timing repair"
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+# The database is kept for diagnosis even when the placement check fails,
+# under a name that make does not take for the stage's result.
+write_db $build/3_place.unchecked.odb
+check_placement -verbose
+file rename -force $build/3_place.unchecked.odb $build/3_place.odb
