@@ -158,6 +158,7 @@ module tb_gorai_dms;
 
     // Band checking
     bit     band_expect_on = 1'b0;
+    bit     band_capture_on = 1'b0;
     int     band_index = 0;
     longint band_checked = 0;
     longint band_prefix_checked = 0;
@@ -828,7 +829,12 @@ module tb_gorai_dms;
         core_rst_prev = core_rst_n;
 
         // Band beats
-        if (band_valid && band_ready) begin
+        if (band_valid && band_ready && band_capture_on) begin
+            if (band_index < BAND_DEPTH - 1)
+                band_mem[band_index] = {2'b00, band_row, band_col, band_data};
+            band_index++;
+            band_last_cycle = next_edge;
+        end else if (band_valid && band_ready) begin
             if (!band_expect_on)
                 fail($sformatf("unexpected band beat row %0d col %0d", band_row, band_col));
             else if (band_index >= band_count)
@@ -1469,6 +1475,154 @@ module tb_gorai_dms;
     endtask
 
     // ==================================================================
+    // Run: mos_sof at the last beat of a line
+    // ==================================================================
+
+    logic [11:0] built_scene [2][8][64];
+    int          built_count = 0;
+
+    task automatic put_beat(input int frame, input int row, input int beat, input bit sof, input bit eol);
+        logic [47:0] data;
+        for (int k = 0; k < 4; k++)
+            data[12 * k +: 12] = built_scene[frame][row][4 * beat + k];
+        mos_mem[built_count] = {2'b00, eol, sof, data};
+        built_count++;
+    endtask
+
+    task automatic put_end();
+        mos_mem[built_count] = MOS_END;
+        mos_count = built_count;
+    endtask
+
+    // Frame 1 opens with a beat that carries mos_sof and mos_eol, a short
+    // line of four samples.
+    task automatic put_second_frame();
+        put_beat(1, 0, 0, 1'b1, 1'b1);
+        for (int r = 1; r < 8; r++)
+            for (int j = 0; j < 16; j++)
+                put_beat(1, r, j, 1'b0, j == 15);
+    endtask
+
+    // The same two frames twice. First with frame 0 written out in full as
+    // the specification repairs it, which gives the expected beats, then
+    // with a mos_sof in place of the last beat of line 3 of frame 0.
+    task automatic sof_at_line_end();
+        logic [11:0] fill;
+        longint      start;
+
+        pace_mode = PACE_GAPS;
+        ready_mode = READY_RANDOM;
+        write_case_registers(1'b1);
+        if (setting_model[1] != 32'd64 || setting_model[2] != 32'd8)
+            fail("case settings are not a 64 x 8 frame");
+        foreach (built_scene[f, r, c])
+            built_scene[f][r][c] = 12'($urandom);
+        fill = built_scene[0][3][59];
+
+        // Repaired frame 0, then frame 1
+        built_count = 0;
+        for (int r = 0; r < 8; r++)
+            for (int j = 0; j < 16; j++) begin
+                if (r >= 4 || (r == 3 && j == 15))
+                    for (int k = 0; k < 4; k++)
+                        built_scene[0][r][4 * j + k] = fill;
+                put_beat(0, r, j, r == 0 && j == 0, j == 15);
+            end
+        put_second_frame();
+        put_end();
+        band_expect_on = 1'b0;
+        band_index = 0;
+        band_capture_on = 1'b1;
+        fork
+            run_stream();
+        join_none
+        wait (stream_active);
+        start = core_cycle;
+        while (band_index < 1024 && core_cycle - start < 100_000)
+            @(posedge core_clk);
+        wait (!stream_active);
+        wait_core_cycles(200);
+        band_capture_on = 1'b0;
+        if (band_index != 1024)
+            fail($sformatf("repaired frames gave %0d band beats, expected 1024", band_index));
+        band_count = band_index;
+        check_status(32'h1, "repaired frames");
+        cfg_write(ADDR_STATUS, 32'hF);
+
+        // Frame 0 cut by mos_sof at the beat that would end line 3
+        built_count = 0;
+        for (int r = 0; r < 4; r++)
+            for (int j = 0; j < 16; j++)
+                if (r < 3 || j < 15)
+                    put_beat(0, r, j, r == 0 && j == 0, r < 3 && j == 15);
+        put_second_frame();
+        put_end();
+        case_name = "sof at the end of line 3";
+        status_expected = 32'h5;
+        run_case_frame(100_000);
+        $display("run %s: %0d beats of frames cut by mos_sof at a line end checked", test_name, band_count);
+    endtask
+
+    // ==================================================================
+    // Run: weight accesses during a frame
+    // ==================================================================
+
+    // The frame is run twice, quiet and then with weight reads and rewrites
+    // of unchanged words from a fast cfg_clk. Each bank access may delay the
+    // frame by its one empty slot and no more.
+    task automatic weight_traffic();
+        longint      start;
+        longint      quiet_cycles;
+        longint      busy_cycles;
+        longint      bank_accesses;
+        logic [15:0] address;
+        int          quarter;
+        int          word;
+
+        pace_mode = PACE_FULL;
+        ready_mode = READY_HIGH;
+        write_case_registers(1'b1);
+        start = core_cycle;
+        run_case_frame(400_000);
+        quiet_cycles = band_last_cycle - start;
+
+        set_cfg_period(load_period_ns);
+        bank_accesses = 0;
+        start = core_cycle;
+        start_stream();
+        while (band_index < band_count) begin
+            word = $urandom_range(0, 1023);
+            if (!weight_model.exists(word))
+                continue;
+            address = 16'h8000 + 16'(word * 4);
+            if ($urandom_range(0, 1)) begin
+                for (int q = 0; q < 4; q++)
+                    cfg_write(address + 16'(q), weight_model[word][32 * q +: 32]);
+                bank_accesses++;
+            end else begin
+                for (int i = 0; i < 2; i++) begin
+                    quarter = $urandom_range(0, 3);
+                    check_read(address + 16'(quarter), weight_model[word][32 * quarter +: 32],
+                               "weight read during a frame");
+                    bank_accesses++;
+                end
+            end
+        end
+        busy_cycles = band_last_cycle - start;
+        wait_case_done(400_000, 200);
+        check_status(status_expected, {case_name, " with weight accesses"});
+        set_cfg_period(CFG_PERIOD_NS);
+
+        $display("run %s: frame took %0d cycles quiet, %0d with %0d bank accesses", test_name, quiet_cycles,
+                 busy_cycles, bank_accesses);
+        if (bank_accesses < 30)
+            fail($sformatf("only %0d bank accesses during the frame", bank_accesses));
+        if (busy_cycles > quiet_cycles + bank_accesses + 8)
+            fail($sformatf("frame took %0d cycles with %0d bank accesses, %0d without them", busy_cycles,
+                           bank_accesses, quiet_cycles));
+    endtask
+
+    // ==================================================================
     // Main
     // ==================================================================
 
@@ -1509,13 +1663,17 @@ module tb_gorai_dms;
 
         case (test_name)
             "workload":   test_workload();
-            "func":       test_case_run("small", PACE_FULL, READY_HIGH, 5000, 1'b1);
+            "func": begin
+                test_case_run("small", PACE_FULL, READY_HIGH, 5000, 1'b1);
+                weight_traffic();
+            end
             "idle":       test_case_run("idle", PACE_FULL, READY_HIGH, 5000, 1'b0);
             "stalls":     test_case_run("b2b", PACE_GAPS, READY_RANDOM, 200, 1'b0);
             "b2b":        test_b2b();
             "edges": begin
                 test_case_run("edges", PACE_GAPS, READY_HIGH, 200, 1'b0);
                 clear_status_bits();
+                sof_at_line_end();
             end
             "sensor":     test_sensor();
             "regs":       test_regs();
