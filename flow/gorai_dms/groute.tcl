@@ -47,7 +47,7 @@ foreach name {M2 M3 M4 M5 M6 M7} {
     set layer [$tech findLayer $name]
     for {set i 0} {$i < [llength $xs] - 1} {incr i} {
         for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-            puts $table [format "%s,%.3f,%.3f,%.3f,%.3f,%d,%d" $name \
+            puts $table [format "%s,%.3f,%.3f,%.3f,%.3f,%.0f,%.0f" $name \
                 [ord::dbu_to_microns [lindex $xs $i]] [ord::dbu_to_microns [lindex $ys $j]] \
                 [ord::dbu_to_microns [lindex $xs [expr {$i + 1}]]] [ord::dbu_to_microns [lindex $ys [expr {$j + 1}]]] \
                 [$grid getCapacity $layer $i $j] [$grid getUsage $layer $i $j]]
@@ -82,17 +82,17 @@ foreach {row first last} {north u_tile_0 u_tile_3 south u_tile_4 u_tile_7} {
         for {set j 0} {$j < [llength $ys] - 1} {incr j} {
             set y [lindex $ys $j]
             if {$y < $low || $y >= $high} continue
-            incr usage    [$grid getUsage $m6 $i $j]
-            incr capacity [$grid getCapacity $m6 $i $j]
+            set usage [expr {$usage + [$grid getUsage $m6 $i $j]}]
+            set capacity [expr {$capacity + [$grid getCapacity $m6 $i $j]}]
         }
-        incr total_usage $usage
-        incr total_capacity $capacity
+        set total_usage [expr {$total_usage + $usage}]
+        set total_capacity [expr {$total_capacity + $capacity}]
         if {$capacity > 0 && double($usage) / $capacity > double([lindex $busiest 1]) / max(1, [lindex $busiest 2])} {
             set busiest [list [ord::dbu_to_microns $x] $usage $capacity $i]
         }
     }
     lassign $busiest x usage capacity
-    set line [format "%-5s row: busiest M6 cut at x = %.1f um, %d of %d tracks (%.0f%%); M6 over the row %.0f%% used" \
+    set line [format "%-5s row: busiest M6 cut at x = %.1f um, %.0f of %.0f tracks (%.0f%%); M6 over the row %.0f%% used" \
         $row $x $usage $capacity [expr {100.0 * $usage / max(1, $capacity)}] \
         [expr {100.0 * $total_usage / max(1, $total_capacity)}]]
     puts $line
@@ -100,6 +100,10 @@ foreach {row first last} {north u_tile_0 u_tile_3 south u_tile_4 u_tile_7} {
 }
 
 # Usage per layer over the tiles alone
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dms_tile"} { lappend tile_boxes [$inst getBBox] }
+}
 foreach name {M5 M6 M7} {
     set layer [$tech findLayer $name]
     set usage 0
@@ -110,20 +114,18 @@ foreach name {M5 M6 M7} {
             set x [lindex $xs $i]
             set y [lindex $ys $j]
             set over_tile 0
-            foreach inst [$block getInsts] {
-                if {[[$inst getMaster] getName] ne "dms_tile"} continue
-                set box [$inst getBBox]
+            foreach box $tile_boxes {
                 if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set over_tile 1; break }
             }
             if {!$over_tile} continue
             set cell_usage [$grid getUsage $layer $i $j]
             set cell_capacity [$grid getCapacity $layer $i $j]
-            incr usage $cell_usage
-            incr capacity $cell_capacity
-            if {$cell_usage > $cell_capacity} { incr over [expr {$cell_usage - $cell_capacity}] }
+            set usage [expr {$usage + $cell_usage}]
+            set capacity [expr {$capacity + $cell_capacity}]
+            if {$cell_usage > $cell_capacity} { set over [expr {$over + $cell_usage - $cell_capacity}] }
         }
     }
-    set line [format "%s over the tiles: %d of %d tracks used (%.0f%%), overflow %d" \
+    set line [format "%s over the tiles: %.0f of %.0f tracks used (%.0f%%), overflow %.0f" \
         $name $usage $capacity [expr {100.0 * $usage / max(1, $capacity)}] $over]
     puts $line
     puts $summary $line

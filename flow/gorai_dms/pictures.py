@@ -128,8 +128,8 @@ def congestion_picture(layout, gcells, layer, out):
     for row in gcells:
         if row["layer"] != layer:
             continue
-        capacity = int(row["capacity"])
-        usage = int(row["usage"])
+        capacity = float(row["capacity"])
+        usage = float(row["usage"])
         box = tuple(float(row[k]) for k in ("x0", "y0", "x1", "y1"))
         colour = heat(usage / capacity) if capacity else ((128, 0, 0) if usage else (200, 200, 200))
         fill(image, box, colour)
