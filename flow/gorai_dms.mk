@@ -14,8 +14,8 @@ TOP_ORFS        = $(TOP_DIR)/orfs
 # The tile's abstract, written by the tile flow
 TILE_VIEWS     ?= build/dms_tile/views
 TILE_LEF       ?= $(TILE_VIEWS)/dms_tile.lef
-TILE_LIB_SLOW  ?= $(TILE_VIEWS)/dms_tile_SS.lib
-TILE_LIB_FAST  ?= $(TILE_VIEWS)/dms_tile_FF.lib
+TILE_LIB_SLOW  ?= $(TILE_VIEWS)/dms_tile_slow.lib
+TILE_LIB_FAST  ?= $(TILE_VIEWS)/dms_tile_fast.lib
 
 TOP_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
