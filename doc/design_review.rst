@@ -41,7 +41,8 @@ sign-off command names them.
      - medium
      - One flush period with only the layer-3 slots valid after a
        frame's last group (specification 3.1).
-     - Bench ``test=idle``.
+     - Bench ``test=func`` (one frame, then 5,000 idle cycles with every
+       beat delivered).
    * - 3
      - Settings taken at the next frame's ``mos_sof`` make the back end
        finish the previous frame with the new size.
@@ -62,7 +63,7 @@ sign-off command names them.
      - high
      - The pass-through has no reset. Each port's entry and exit latency
        and each reset's minimum length are stated (interface 5).
-     - Bench ``test=core_reset`` (pass-through continuity, access in the
+     - Bench ``test=resets`` (pass-through continuity, access in the
        first cycle after the exit latency).
    * - 6
      - A core reset clears the core-side acknowledge after one to four
@@ -70,8 +71,8 @@ sign-off command names them.
      - medium
      - The core half of the bridge is reset only from ``cfg_rst_n``, holds a
        request through a core reset and performs it afterwards.
-     - Bench ``test=core_reset`` and ``test=cfg_reset`` (reset in each
-       cycle of a handshake).
+     - Bench ``test=resets`` and ``test=cfg_reset`` (reset in each cycle
+       of a handshake).
    * - 7
      - A registered ``scan_en`` at the tile edge is itself on a chain, so
        the tile's scan enables follow chain data in shift mode.
@@ -127,7 +128,8 @@ Each is entered with the state of the design.
        lines with its last sample (``EARLY_SOF``). Beats after line H-1
        or after a reset are discarded until ``mos_sof`` (``NO_FRAME``).
      - Bench ``test=edges`` (early ``mos_sof`` after six lines and inside
-       a line, beats before any ``mos_sof``), model tests.
+       a line and at a line's last beat, beats before any ``mos_sof``),
+       model tests.
    * - 12
      - H changes from 2048 to 1024 10 us into a frame. A sequencer that
        reads the settings registers when row 0 starts ends the frame at
@@ -137,7 +139,8 @@ Each is entered with the state of the design.
        ``mos_sof``. The back end loads the front end's copy when row 0
        starts.
      - Bench ``test=b2b`` (next frame's settings written inline right
-       after each ``mos_sof``).
+       after each ``mos_sof``) and ``test=func`` (every setting rewritten
+       after ``mos_sof``).
    * - 13
      - ``cfg_rst_n`` falls after the first acknowledge synchronizer stage
        has captured 1. The core half clears in about 3 ns and the cfg

@@ -400,3 +400,54 @@ tile's own analysis therefore takes its sources at the M8 stack positions
 of the copy whose straps are worst aligned with the top's M8 straps, so
 that the drop along M5 between two stacks is inside the tile's 0.4%. The
 top's M8 pitch over the tiles is derived from that figure.
+
+8 Floorplan
+===========
+
+8.1 Sizes from the first synthesis
+----------------------------------
+
+The plan's first-cut sizes assumed 26,500 tile cells and 17,000 cells of
+the top's own logic. The following table gives the figures of the first
+syntheses (tile run 4, top run 2 in ``runs/``), which replace them as the
+size estimate. No logic was added or removed to approach the old figures.
+
+===========================  ==================  ==================
+item                         plan                first synthesis
+===========================  ==================  ==================
+tile cells                   26,500              38,088
+tile cell area               2,900 um2           4,724 um2
+tile flip-flops              not given           2,853
+top own cells                17,000              see runs/index.rst
+top own cell area            2,000 um2           see runs/index.rst
+===========================  ==================  ==================
+
+8.2 Tile
+--------
+
+The tile outline holds its cells, with scan flip-flops, at 58%:
+4,724 um2 / 0.58 = 8,145 um2 of core. Its height is 138.24 um (512 rows,
+a multiple of the M4 pitch), which gives a width of 63.07 um. The height is
+chosen so that the top keeps an outline of about 1.3:1:
+
+* width: hub 93 um + 4 x 63.07 um + 3 x 4.1 um channels + collector column
+  15 um = 372.6 um,
+* height: 2 x 138.24 um + 10.2 um spine = 286.7 um,
+* aspect 1.30.
+
+Every input and the scan pins are on the tile's north edge, which faces
+the spine (the north row is placed MX), and ``res_data`` leaves east. The
+tile routes on M1 to M5. Its grid has M1 and M2 follow-pin rails and M5
+straps of 0.216 um at a 5.76 um pitch, which are its power pins.
+
+8.3 Top
+-------
+
+The hub on the west side holds two SRAM pair columns of 44.44 um
+(2 x 16.72 um, a 7 um pin channel and 2 um halos), the fenced hub-logic
+region and the pass-through stage-1 strip at the west edge. Two rows of
+four tiles fill the middle with 4.1 um channels and a 10.2 um spine. The
+collector and pass-through stage 2 stand in a fenced column on the east
+side. The top's own logic is placed only in fenced regions sized at 54%
+and in repeater strips in the channels, and placement blockages cover the
+rest of the free area.
