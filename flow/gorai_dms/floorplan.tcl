@@ -356,13 +356,16 @@ set north_pt_out [concat pt_out_valid [lrange [bus pt_out_data 256] 0 127]]
 set south_pt_out [lrange [bus pt_out_data 256] 128 255]
 set band         [concat band_valid band_ready [bus band_data 192] [bus band_row 11] [bus band_col 11]]
 # East pins stay beside the collector column, which holds the output
-# registers of both interfaces.
-set east_step [expr {$collector_height / 3}]
-set east_1    [expr {$collector_y + $east_step}]
-set east_2    [expr {$collector_y + 2 * $east_step}]
-set_io_pin_constraint -region right:$east_2-[expr {$collector_y + $collector_height}] -pin_names $north_pt_out
+# registers of both interfaces. The 473 pins need about 46 um of edge at
+# the pin pitch, so the span is kept at 75 um where the column is shorter.
+set east_span [expr {max($collector_height, 75.0)}]
+set east_low  [expr {$collector_y + ($collector_height - $east_span) / 2}]
+set east_step [expr {$east_span / 3}]
+set east_1    [expr {$east_low + $east_step}]
+set east_2    [expr {$east_low + 2 * $east_step}]
+set_io_pin_constraint -region right:$east_2-[expr {$east_low + $east_span}] -pin_names $north_pt_out
 set_io_pin_constraint -region right:$east_1-$east_2 -pin_names $band
-set_io_pin_constraint -region right:$collector_y-$east_1 -pin_names $south_pt_out
+set_io_pin_constraint -region right:$east_low-$east_1 -pin_names $south_pt_out
 
 set register_port [concat cfg_req cfg_we cfg_ack [bus cfg_addr 16] [bus cfg_wdata 32] [bus cfg_rdata 32]]
 set_io_pin_constraint -region top:2-[expr {$pair_column - 2}] -pin_names $register_port
