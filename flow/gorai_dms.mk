@@ -36,7 +36,8 @@ top-groute:    $(TOP_DIR)/4_groute.odb
 
 TOP_SYNTH_SETTINGS = "DONT_USE=$(TOP_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
 
-$(TOP_STAMPS)/synth: FORCE
+# The tile's views are built first where they come from the tile's flow.
+$(TOP_STAMPS)/synth: FORCE $(TILE_LEF)
 	@flow/common/stamp.py $@ $(TOP_SYNTH_SETTINGS) -- $(TOP_RTL) $(TOP_FUNC_SDC) \
 	    flow/gorai_dms/config.mk flow/common/orfs_synth.sh $(TILE_LEF) $(TILE_LIB_SLOW)
 
