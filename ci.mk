@@ -18,12 +18,12 @@ ci-function:
 	$(SIGNOFF) run signoff/gorai_dms.toml --only lock,design,bench,mutants --out $(CI_OUT)/gorai_dms.function
 	$(SIGNOFF) run signoff/dms_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/dms_tile.function
 
-# Constraints and taps before routing: the tile after global placement,
+# Constraints and taps before routing: the tile on its placed database,
 # the top on its synthesized netlist
-ci-early: build/dms_tile/3_1_place_gp.odb build/gorai_dms/1_synth.v
-	$(SIGNOFF) run signoff/dms_tile.toml --early build/dms_tile/3_1_place_gp.odb --out $(CI_OUT)/dms_tile.early
+ci-early: build/dms_tile/3_place.odb build/gorai_dms/1_synth.v
+	$(SIGNOFF) run signoff/dms_tile.toml --early build/dms_tile/3_place.odb --out $(CI_OUT)/dms_tile.early
 	$(SIGNOFF) run signoff/gorai_dms.toml --early build/gorai_dms/1_synth.v --out $(CI_OUT)/gorai_dms.early
 
-# Floorplan and scan targets on the tile after global placement
-ci-floorplan: build/dms_tile/3_1_place_gp.odb
-	CHECK_LEVEL=dms_tile CHECK_DB=build/dms_tile/3_1_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Floorplan and scan targets on the legalized tile
+ci-floorplan: build/dms_tile/3_place.odb
+	CHECK_LEVEL=dms_tile CHECK_DB=build/dms_tile/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
