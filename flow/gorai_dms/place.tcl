@@ -123,12 +123,15 @@ claim_new_cells
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 report_stage "electrical repair"
+write_db $build/3_2_place_repaired.odb
 
 # ======================================================================
 # Timing repair
 # ======================================================================
 
-repair_timing -setup -setup_margin 10
+# Bounded, so that a far miss ends the stage with its report instead of
+# stalling: the first full placement made no progress in 25 minutes.
+repair_timing -setup -setup_margin 10 -max_iterations 400 -repair_tns 0
 claim_new_cells
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
