@@ -1,0 +1,96 @@
+.. ======================================================================
+.. index.rst    Table of runs
+.. ======================================================================
+
+==============
+Gorai-DMS runs
+==============
+
+Each row is a run that decided something. Timing is at the SS corner
+(946.9 ps, 28 ps setup uncertainty, 5% OCV, scan flip-flops and clock gates
+in) with ideal clocks; hold is at the FF corner. Area is the standard-cell
+area without taps. Records are in the files named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tile 1
+     - 0713422
+     - placement
+     - -206 ps
+     - -45.3 ns
+     - not repaired
+     - not routed
+     - not run
+     - 4,618 um2 (scan)
+     - tile_01_first_placement.rst
+   * - tile 2
+     - 5d57c9c
+     - placement
+     - +0.8 ps
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - about 4,940 um2
+     - tile_03_timing_met.rst
+   * - tile 3
+     - 985a950
+     - placement, views
+     - +38.9 ps
+     - 0
+     - -9.7 ps
+     - not routed
+     - not run
+     - 4,938 um2
+     - tile_03_timing_met.rst
+   * - tile 4
+     - 0e40247
+     - placement, views
+     - +34.6 ps
+     - 0
+     - -9.7 ps
+     - not routed
+     - not run
+     - 4,905 um2
+     - tile_04_taller_outline.rst
+   * - top 1
+     - first top synthesis
+     - global route
+     - -44.8 ps placed, -335 ps routed
+     - -1.06 ns placed
+     - -7.7 ps
+     - 119,497 (M6 73,389)
+     - not run
+     - 5,037 um2
+     - top_01_first_placement.rst
+   * - top 2
+     - 0e40247 and hub commits
+     - placement (check failed, DPL-0004)
+     - -258.5 ps
+     - -55.7 ns
+     - -9.5 ps
+     - not routed
+     - not run
+     - 4,907 um2
+     - top_02_real_tile.rst
+   * - function 1
+     - d04549c
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function_01_bench_and_mutants.rst

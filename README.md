@@ -11,8 +11,13 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 
 <img src="doc/images/dms_tile_placed.png" width="160" alt="placed dms_tile">
 
-The picture shows the placed tile of tile run 4 (inputs on the north
-edge, results on the east edge).
+<img src="doc/images/gorai_dms_placed.png" width="300" alt="placed gorai_dms">
+
+The pictures show the placed tile of tile run 4 (inputs on the north
+edge, results on the east edge) and the placed top of top run 2 (hub
+logic and SRAM pair columns in the west, two rows of four tiles, the
+collector column in the east; purple cells are repeaters in the
+channels).
 
 The specification is `doc/specification.rst`, the ports, registers and
 port timing are in `doc/interface.rst`, and the review of the plan is in
@@ -22,7 +27,9 @@ port timing are in `doc/interface.rst`, and the review of the plan is in
 
 The design is not signed off. Both levels are synthesized at full size.
 The tile is placed and meets setup at the SS corner. The top is placed on
-its floorplan, and its global route over the tiles overflows on M6. No
+its floorplan but misses setup by 258.5 ps on the pass-through outputs,
+its placement check fails on two cells, and the global route of top run 1
+overflowed on M6 over the tiles. No
 clock tree, routing, GDS or whole sign-off run exists yet, so every
 layout, timing and deck check of `signoff` is open and listed in
 `signoff/pending`.
@@ -44,9 +51,9 @@ The following table gives the targets against the measured figures.
 | channels between tiles | 12 um at most | 4.1 um, spine 10.2 um | top run 2 |
 | tile setup WNS, placed, SS | about -47 ps or better | +34.6 ps, TNS 0 | tile run 4 |
 | tile hold, placed, ideal clocks | 0 | -7.7 ps (SS), -9.7 ps (FF) | tile run 4 |
-| top setup WNS, placed, SS | about -47 ps or better | see `runs/index.rst` | top run 2 |
+| top setup WNS, placed, SS | about -47 ps or better | -258.5 ps, TNS -55.7 ns (pass-through outputs) | top run 2 |
 | SLVT share | 35% at most | tile 0% | tile run 4 |
-| scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427 | tile run 4 |
+| scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427; top 4 x 1,403 and 86 | tile run 4, top run 2 |
 | busiest M6 cut over the tiles | under 100% | 115% (110 um rows) | top run 1 |
 | static IR drop | 0.4% tile, 2.0% top | not run | |
 
