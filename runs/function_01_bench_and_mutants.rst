@@ -48,3 +48,25 @@ frame bounded to one empty slot each). Four stand, with these reasons:
   every bound the interface states,
 * 91, the window stream advancing in layer-2 and layer-3 slots: the tiles
   do not read ``win_data`` in those slots.
+
+The tile's own draw (``signoff run signoff/dms_tile.toml --only
+lock,design,bench,mutants`` in the CI trial) passes its bars with five
+survivors, which have no test yet and stand as open work:
+
+* 12 and 28, the clip constant of the shift stage (``~shifted[22]``): no
+  case drives a layer sum beyond 16 bits after its shift, which needs a
+  small shift with full-scale weights,
+* 20, the residual hold enabled in layer 3 as well as layer 2: the
+  noise-like cases give neighbouring groups nearly equal means, and no
+  case was found that tells the two apart; a case with a strong vertical
+  gradient and the residual gain at 7 is the next test to write,
+* 93, the result register loading on every cycle after layer 3: it
+  reloads the same value,
+* 109, the tile's registered reset stuck inactive: the sequencer issues
+  no slot during a core reset, so the tile's pipelines drain without it.
+
+CI trial on a clean clone (``bash .ci/run`` with an empty HOME, in three
+parts, because the first two stopped on faults of the CI targets that
+were then fixed): the last part, from the floorplan check to the end,
+took 573 s, and the whole run about 35 minutes under ``nice`` beside other
+runs. It ended with exit 0.

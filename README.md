@@ -42,7 +42,7 @@ The following table gives the targets against the measured figures.
 | longest `mos_ready` stall, workload | 3 Tp - 2 Tin + 128 = 3,072 | 2,926 cycles | function run 1 |
 | bench runs, RTL | all pass | 8 of 8 | function run 1 |
 | line and branch coverage | 90% | pass | function run 1 |
-| mutants caught | 26 of 30, 14 of 20 | pass, 4 survivors listed | function run 1 |
+| mutants caught | 26 of 30, 14 of 20 | pass at both levels; 4 top and 5 tile survivors listed | function run 1 |
 | tile cells (first synthesis) | plan 26,500 | 38,088 | tile run 4 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 57.8% at the floorplan, 58% placed | tile run 4 |
@@ -84,5 +84,7 @@ placed tile and on the synthesized top, the floorplan and scan-target
 check, and `signoff run --only lock,design,bench,mutants` at both levels.
 Stages are rebuilt when the content of their inputs changes.
 
-The trial run of `.ci/run` on a clean clone is recorded in
-`runs/index.rst`.
+A trial of `.ci/run` on a clean clone passed and took about 35 minutes,
+over the 20 minutes aimed at; the mutant runs of both levels take 8 of
+them (`runs/function_01_bench_and_mutants.rst`). The top's floorplan
+check (`make top-place-check`) needs the placed top and is not in CI.
