@@ -61,7 +61,8 @@ port            dir  width  edge       function
 ==============  ===  =====  =========  ================================================
 core_clk        in   1      spine      clock
 rst_n           in   1      spine      synchronous reset from the top's synchronizer
-wgt_data        in   256    spine      weight word, lane l in 8l+7 to 8l
+wgt_data        in   256    spine      weight word, lane l in 8l+7 to 8l, one cycle
+                                       after its slot's control word
 ctl_valid       in   1      spine      slot valid
 ctl_layer       in   2      spine      layer 1, 2 or 3
 ctl_step        in   4      spine      step within the layer

@@ -359,7 +359,7 @@ sample the pin). Every internal reset is synchronous, because the scan
 flip-flops have no asynchronous reset. A port therefore follows its
 synchronized reset, not the pin, and a reset needs its clock running.
 
-A core reset alone clears the data path, the sequencer, the line-buffer
+A core reset alone clears the control state of the data path, the sequencer, the line-buffer
 roles, the status bits and the settings registers to their reset values,
 and keeps memory contents. During it ``mos_ready`` and ``band_valid`` are
 low. The pass-through has no reset. The core half of the register-port
@@ -418,8 +418,9 @@ item                         plan                first synthesis
 tile cells                   26,500              38,088
 tile cell area               2,900 um2           4,724 um2
 tile flip-flops              not given           2,853
-top own cells                17,000              see runs/index.rst
-top own cell area            2,000 um2           see runs/index.rst
+top own cells                17,000              25,861
+top own cell area            2,000 um2           4,096 um2
+top own flip-flops           not given           5,684
 ===========================  ==================  ==================
 
 8.2 Tile
