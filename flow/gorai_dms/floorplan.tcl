@@ -22,9 +22,31 @@ proc snap {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
 
 # Cell area of each fence's members, from the synthesized netlist
 # Cells of the top module itself join no fence and stand in the strips.
+# Pass-through cells that drive a stage-1 register (input inverters, the
+# stage-1 clock gates) stand with stage 1 at the west edge. Every other
+# pass-through cell, the inverters after stage 2's QN outputs included,
+# stands with stage 2 in the east column.
+set ::passthru_west {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match "u_passthru/*" $name] || [string match "*stage*" $name]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach sink [$net getITerms] {
+            if {[string match "u_passthru/*stage1*" [[$sink getInst] getName]]} {
+                lappend ::passthru_west $name
+                break
+            }
+        }
+    }
+}
+
 proc member_of {name} {
     if {[string match "u_passthru/*stage1*" $name]} { return west_stage }
-    if {[string match "u_passthru/*stage2*" $name]} { return collector }
+    if {$name in $::passthru_west}                  { return west_stage }
+    if {[string match "u_passthru/*" $name]}        { return collector }
     if {[string match "u_collect/*" $name]}         { return collector }
     if {[string first "/" $name] < 0}               { return strips }
     return hub

@@ -118,7 +118,12 @@ report_stage "global placement"
 # Electrical repair
 # ======================================================================
 
+# Repair skips a net under case analysis, which would leave scan_en one
+# unbuffered net to every scan flip-flop. The case analysis is lifted for
+# the electrical repair and the SDC read again after it.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints $::env(TOP_FUNC_SDC)
 claim_new_cells
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
