@@ -84,6 +84,16 @@ area without taps. Records are in the files named.
      - not run
      - 4,907 um2
      - top_02_real_tile.rst
+   * - top 3
+     - as top 2
+     - placement (check failed, DPL-0004)
+     - -225.5 ps (scan_in only)
+     - -0.80 ns, 7 endpoints
+     - -7.3 ps
+     - not routed
+     - not run
+     - 4,852 um2
+     - top_03_passthru_fence.rst
    * - function 1
      - d04549c
      - bench, coverage, mutants
