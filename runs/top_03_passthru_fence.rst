@@ -29,14 +29,15 @@ electrical repair    -357.0 ps     -225.5 ps   -76.2 ns      -0.80 ns
 timing repair        -258.5 ps     -225.5 ps   -55.7 ns      -0.80 ns
 ===================  ============  ==========  ============  ==========
 
-Hold at FF is -7.3 ps with ideal clocks. Cell area 4,852 um2. Only seven
-endpoints still fail, every one a scan input port wired straight to a
-far tile's ``scan_in`` pin::
+Hold at FF is -7.3 ps with ideal clocks. Cell area 4,852 um2. Seven
+endpoints still fail. The report lists the five worst, and each is a scan
+input port wired straight to a far tile's ``scan_in`` pin::
 
     scan_in[6] (in)   86.3 fF, slew 516 ps   1108.0 ps
     u_tile_3/scan_in[0]   required 882.5 ps, slack -225.5 ps
 
-No functional path of the top misses the period. The scan inputs need an
+The other two failing endpoints were not listed by the report. The scan
+inputs need an
 input buffer and repeaters in the channels (``buffer_ports`` skips them,
 and the electrical report lists their slew, 516 ps against 320 ps).
 ``check_placement`` still fails on two cells out of rows (DPL-0004), so

@@ -27,8 +27,9 @@ port timing are in `doc/interface.rst`, and the review of the plan is in
 
 The design is not signed off. Both levels are synthesized at full size.
 The tile is placed and meets setup at the SS corner. The top is placed on
-its floorplan, where every functional path meets the period but seven
-scan-input ports wired straight to far tiles miss it by up to 225.5 ps.
+its floorplan and misses setup on seven endpoints (TNS -0.80 ns); the five
+worst, the ones reported, are scan-input ports wired straight to far
+tiles, up to 225.5 ps short.
 Its placement check fails on two cells, and the global route of top run 1
 overflowed on M6 over the tiles. No
 clock tree, routing, GDS or whole sign-off run exists yet, so every
@@ -52,7 +53,7 @@ The following table gives the targets against the measured figures.
 | channels between tiles | 12 um at most | 4.1 um, spine 10.2 um | top run 2 |
 | tile setup WNS, placed, SS | about -47 ps or better | +34.6 ps, TNS 0 | tile run 4 |
 | tile hold, placed, ideal clocks | 0 | -7.7 ps (SS), -9.7 ps (FF) | tile run 4 |
-| top setup WNS, placed, SS | about -47 ps or better | -225.5 ps, TNS -0.80 ns, all on 7 scan-input ports; every functional path met | top run 3 |
+| top setup WNS, placed, SS | about -47 ps or better | -225.5 ps, TNS -0.80 ns on 7 endpoints; the 5 reported are scan-input ports | top run 3 |
 | SLVT share | 35% at most | tile 0% | tile run 4 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427; top 4 x 1,403 and 86 | tile run 4, top run 2 |
 | busiest M6 cut over the tiles | under 100% | 115% (110 um rows) | top run 1 |
