@@ -36,10 +36,12 @@ top-groute:    $(TOP_DIR)/4_groute.odb
 
 TOP_SYNTH_SETTINGS = "DONT_USE=$(TOP_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
 
-# The tile's views are built first where they come from the tile's flow.
-$(TOP_STAMPS)/synth: FORCE $(TILE_LEF)
+# Synthesis takes the tile as a black box, so its netlist follows the
+# tile's ports (its RTL) and not the timing of its views. The views must
+# exist, and are built first where they come from the tile's flow.
+$(TOP_STAMPS)/synth: FORCE | $(TILE_LEF)
 	@flow/common/stamp.py $@ $(TOP_SYNTH_SETTINGS) -- $(TOP_RTL) $(TOP_FUNC_SDC) \
-	    flow/gorai_dms/config.mk flow/common/orfs_synth.sh $(TILE_LEF) $(TILE_LIB_SLOW)
+	    flow/gorai_dms/config.mk flow/common/orfs_synth.sh rtl/dms_tile.sv
 
 $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth
 	@mkdir -p $(TOP_LOGS)
@@ -71,7 +73,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 # Placement and scan chains
 # ======================================================================
 
-TOP_PLACE_INPUTS = $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/place.tcl \
+TOP_PLACE_INPUTS = $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/place.tcl flow/gorai_dms/fences.tcl \
                    $(wildcard flow/common/scan_stitch.tcl)
 
 $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE

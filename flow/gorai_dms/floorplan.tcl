@@ -297,19 +297,20 @@ for {set j 0} {$j < [llength $ys] - 1} {incr j} {
 
 # Rows stop just short of every tile, so that the 4 um channels between
 # tiles keep rows for repeaters. The SRAMs carry their own 2 um halos.
-# Rows are kept only inside the fences, strips and pin channels, so that
-# no tap stands under a placement blockage.
+# Rows are kept only where they lie wholly inside a fence, strip or pin
+# channel, so that no tap stands under a placement blockage.
 set row_halo 0.5
 set block    [ord::get_db_block]
 set site     [expr {[um 0.054]}]
 set row_count 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set y   [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set row_low  [ord::dbu_to_microns [$box yMin]]
+    set row_high [ord::dbu_to_microns [$box yMax]]
     set spans {}
     foreach open $open_boxes {
         lassign $open x0 y0 x1 y1
-        if {$y <= $y0 || $y >= $y1} continue
+        if {$row_low < $y0 - 1e-6 || $row_high > $y1 + 1e-6} continue
         set start [expr {max([$box xMin], int(ceil(double([um $x0]) / $site)) * $site)}]
         set end   [expr {min([$box xMax], int(floor(double([um $x1]) / $site)) * $site)}]
         if {$end - $start >= 4 * $site} { lappend spans [list $start $end] }

@@ -7,41 +7,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/2_floorplan.odb
 read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
-
-# Buffers from repair join no fence. Each new cell goes to the fence
-# nearest to it, unless a repeater strip is nearer, so that legalization
-# never carries it far from where repair put it.
-proc distance_to_box {x y box} {
-    lassign $box x0 y0 x1 y1
-    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-    return [expr {hypot($dx, $dy)}]
-}
-
-proc claim_new_cells {} {
-    set block  [ord::get_db_block]
-    set strips [[odb::dbStringProperty_find $block repeater_strips] getValue]
-    set claimed 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-        set box [$inst getBBox]
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set best [lindex [lsort -real -index 0 [lmap strip $strips {list [distance_to_box $x $y $strip] strip}]] 0]
-        foreach region [$block getRegions] {
-            foreach rect [$region getBoundaries] {
-                set fence [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {ord::dbu_to_microns $value}]
-                set distance [distance_to_box $x $y $fence]
-                if {$distance < [lindex $best 0]} { set best [list $distance $region] }
-            }
-        }
-        if {[lindex $best 1] ne "strip"} {
-            [[lindex $best 1] getGroups] addInst $inst
-            incr claimed
-        }
-    }
-    puts "claimed $claimed new cells for the fences"
-}
+source [file dirname [info script]]/fences.tcl
 
 # Chains follow the clock domains: the first chains of the top take the
 # core_clk flops, the last one the cfg_clk flops. Each domain is split by
@@ -111,6 +77,25 @@ foreach box $blockages {
 source flow/common/scan_stitch.tcl
 stitch_domain core_clk 16 4
 stitch_domain cfg_clk 20 1
+
+# A scan port wired straight to a far tile's pin is one long net that
+# repair does not buffer from the port. Each port gets a buffer beside
+# its pin, and repair then adds the repeaters on the far side.
+proc buffer_scan_port {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net   [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [expr {[ord::dbu_to_microns $y] + 1.0}]
+    set tag [string map {[ _ ] {}} $name]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list $x $y] -buffer_name ${tag}_port_buffer -net_name ${tag}_port
+}
+for {set bit 0} {$bit < 21} {incr bit} {
+    buffer_scan_port "scan_in\[$bit\]"
+    buffer_scan_port "scan_out\[$bit\]"
+}
 estimate_parasitics -placement
 report_stage "global placement"
 
@@ -121,8 +106,10 @@ report_stage "global placement"
 # Repair skips a net under case analysis, which would leave scan_en one
 # unbuffered net to every scan flip-flop. The case analysis is lifted for
 # the electrical repair and the SDC read again after it.
+# The tiles' input pins carry no slew limit, so a long net into a tile is
+# repaired by its length: 100 um of M4 to M7 between repeaters.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 100
 read_constraints $::env(TOP_FUNC_SDC)
 claim_new_cells
 detailed_placement -max_displacement {60 60}
