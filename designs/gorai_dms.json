@@ -60,7 +60,8 @@
       "+test=sensor",
       "+test=regs +seed=4",
       "+test=cfg_reset +seed=6",
-      "+test=resets +seed=7"
+      "+test=resets +seed=7",
+      "+test=network +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,6 +33,11 @@ def peak_lane_weights(rng):
     return weights
 
 
+def full_scale_lane_weights(rng):
+    return [[[rng.choice((127, -128)) for _ in range(dm.LANES)]
+             for _ in range(dm.WORDS)] for _ in range(dm.PHASES)]
+
+
 def random_lane_weights(rng, spread=128):
     return [[[rng.randrange(-spread, spread) for _ in range(dm.LANES)]
              for _ in range(dm.WORDS)] for _ in range(dm.PHASES)]
@@ -57,6 +62,11 @@ def textured_scene(rng, width, height):
             line.append(max(0, min(4095, base % 3800 + rng.randrange(-200, 200))))
         scene.append(line)
     return scene
+
+
+def ramp_scene(rng, width, height):
+    # rises by 33 a column, so groups 32 columns apart differ in their means
+    return [[160 + 33 * c + rng.randrange(-40, 40) for c in range(width)] for _ in range(height)]
 
 
 def settings_writes(width, height, black, gain, shift, shifts, res_gain):
@@ -210,6 +220,25 @@ def case_idle():
     return regs, stream
 
 
+def case_network():
+    rng = random.Random(0x4E37)
+    regs = dm.weight_writes(full_scale_lane_weights(rng))
+    frames = [
+        (64, 8, 0, 16, 8, (2, 1, 0), 7),
+        (64, 8, 0, 16, 8, (9, 9, 12), 7),
+    ]
+    regs += settings_writes(*frames[0])
+
+    # Small shifts take layer sums past 16 bits after the shift, in both
+    # directions, with a residual that leaves the bands unsaturated.
+    dark = [[rng.randrange(320, 1600) for _ in range(64)] for _ in range(8)]
+    stream = frame_beats(dark, settings_writes(*frames[1]))
+
+    # Large shifts leave each band near its residual, which tracks the ramp.
+    stream += frame_beats(ramp_scene(rng, 64, 8))
+    return regs, stream
+
+
 def case_regs():
     rng = random.Random(0x4E65)
     regs = dm.weight_writes(random_lane_weights(rng))
@@ -218,13 +247,14 @@ def case_regs():
 
 
 CASES = {
-    "peak":   case_peak,
-    "small":  case_small,
-    "edges":  case_edges,
-    "b2b":    case_b2b,
-    "sensor": case_sensor,
-    "idle":   case_idle,
-    "regs":   case_regs,
+    "peak":    case_peak,
+    "small":   case_small,
+    "edges":   case_edges,
+    "b2b":     case_b2b,
+    "sensor":  case_sensor,
+    "idle":    case_idle,
+    "network": case_network,
+    "regs":    case_regs,
 }
 
 
