@@ -32,7 +32,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers, loads and derates
 # ======================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model folds a port's driving cell, the clock's included,
+# into every arc.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95

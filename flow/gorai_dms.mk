@@ -11,24 +11,41 @@ TOP_LOGS        = $(TOP_DIR)/logs
 TOP_REPORTS     = $(TOP_DIR)/reports
 TOP_ORFS        = $(TOP_DIR)/orfs
 
-# The tile's abstract, written by the tile flow
-TILE_VIEWS     ?= build/dms_tile/views
-TILE_LEF       ?= $(TILE_VIEWS)/dms_tile.lef
-TILE_LIB_SLOW  ?= $(TILE_VIEWS)/dms_tile_slow.lib
-TILE_LIB_FAST  ?= $(TILE_VIEWS)/dms_tile_fast.lib
+# The tile's views, written by the tile flow. Synthesis, floorplan and
+# placement run with ideal clocks and take the early views of the placed
+# tile; the clock tree and every later stage take the final views, whose
+# clock latency the tree balances.
+TILE_VIEWS       ?= build/dms_tile/views
+TILE_LEF         ?= $(TILE_VIEWS)/dms_tile.lef
+TILE_LIB_SLOW    ?= $(TILE_VIEWS)/dms_tile_slow.lib
+TILE_LIB_FAST    ?= $(TILE_VIEWS)/dms_tile_fast.lib
+TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/dms_tile_typical.lib
+TILE_GDS         ?= build/dms_tile/6_final.gds
+TILE_EARLY       ?= build/dms_tile/views_early
 
 TOP_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
-          TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
-          PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES)
+TOP_ENV_BASE = TOP_DIR=$(TOP_DIR) TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+               PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES)
+TOP_EARLY_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_EARLY)/dms_tile.lef \
+                TILE_LIB_SLOW=$(TILE_EARLY)/dms_tile_slow.lib TILE_LIB_FAST=$(TILE_EARLY)/dms_tile_fast.lib \
+                TILE_LIB_TYPICAL=$(TILE_EARLY)/dms_tile_typical.lib
+TOP_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
+          TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL)
 
-.PHONY: top-synth top-floorplan top-place top-groute top-place-check
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-final top-gds top-views \
+        top-place-check
 
 top-synth:     $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb
 top-groute:    $(TOP_DIR)/4_groute.odb
+top-cts:       $(TOP_DIR)/4_cts.odb
+top-grt:       $(TOP_DIR)/5_1_grt.odb
+top-route:     $(TOP_DIR)/5_2_route.odb
+top-final:     $(TOP_DIR)/6_final.odb
+top-gds:       $(TOP_DIR)/6_final.gds
+top-views:     $(TOP_DIR)/views/gorai_dms.lef
 
 # ======================================================================
 # Synthesis
@@ -38,8 +55,9 @@ TOP_SYNTH_SETTINGS = "DONT_USE=$(TOP_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
 
 # Synthesis takes the tile as a black box, so its netlist follows the
 # tile's ports (its RTL) and not the timing of its views. The views must
-# exist, and are built first where they come from the tile's flow.
-$(TOP_STAMPS)/synth: FORCE | $(TILE_LEF)
+# exist: the tile's flow builds them where they are missing, and
+# `make signoff` builds the tile to its final views before the top.
+$(TOP_STAMPS)/synth: FORCE | $(if $(wildcard $(TILE_EARLY)/dms_tile.lef),,$(TILE_EARLY)/dms_tile.lef)
 	@flow/common/stamp.py $@ $(TOP_SYNTH_SETTINGS) -- $(TOP_RTL) $(TOP_FUNC_SDC) \
 	    flow/gorai_dms/config.mk flow/common/orfs_synth.sh rtl/dms_tile.sv
 
@@ -48,16 +66,18 @@ $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth
 	flow/common/orfs_synth.sh $(abspath flow/gorai_dms/config.mk) $(abspath $(TOP_ORFS)) \
 	    "$(TOP_DONT_USE)" $(TOP_DIR) \
 	    TOP_VERILOG_FILES="$(abspath $(TOP_RTL))" TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) \
-	    TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIB=$(abspath $(TILE_LIB_SLOW)) \
+	    TILE_LEF=$(abspath $(TILE_EARLY)/dms_tile.lef) TILE_LIB=$(abspath $(TILE_EARLY)/dms_tile_slow.lib) \
 	    > $(TOP_LOGS)/1_synth.log 2>&1 || (tail -30 $(TOP_LOGS)/1_synth.log; exit 1)
 
 # ======================================================================
 # Floorplan, power grid and bump sources
 # ======================================================================
 
+TOP_EARLY_INPUTS  = $(TOP_FUNC_SDC) flow/gorai_dms/setup.tcl flow/common/util.tcl \
+                    $(addprefix $(TILE_EARLY)/,dms_tile.lef dms_tile_slow.lib dms_tile_fast.lib)
 TOP_COMMON_INPUTS = $(TOP_FUNC_SDC) flow/gorai_dms/setup.tcl flow/common/util.tcl \
                     $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/1_synth.v $(TOP_COMMON_INPUTS) flow/gorai_dms/floorplan.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/1_synth.v $(TOP_EARLY_INPUTS) flow/gorai_dms/floorplan.tcl \
                        flow/gorai_dms/pdn.tcl $(wildcard flow/common/scan_swap.tcl) scripts/bump_sources.py
 
 $(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v FORCE
@@ -65,7 +85,7 @@ $(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v FORCE
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1 \
+	$(TOP_EARLY_ENV) $(OPENROAD) flow/gorai_dms/floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/2_floorplan.log; exit 1)
 	python3 scripts/bump_sources.py $(TOP_DIR)/2_floorplan.def > $(TOP_DIR)/bump_sources.toml
 
@@ -73,14 +93,14 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 # Placement and scan chains
 # ======================================================================
 
-TOP_PLACE_INPUTS = $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/place.tcl flow/gorai_dms/fences.tcl \
+TOP_PLACE_INPUTS = $(TOP_DIR)/2_floorplan.odb $(TOP_EARLY_INPUTS) flow/gorai_dms/place.tcl flow/gorai_dms/fences.tcl \
                    $(wildcard flow/common/scan_stitch.tcl)
 
 $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
 	@flow/common/stamp.py $@ $(TOP_PLACE_INPUTS)
 
 $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
-	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/place.tcl > $(TOP_LOGS)/3_place.log 2>&1 \
+	$(TOP_EARLY_ENV) $(OPENROAD) flow/gorai_dms/place.tcl > $(TOP_LOGS)/3_place.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/3_place.log; exit 1)
 
 # ======================================================================
@@ -88,13 +108,94 @@ $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
 # ======================================================================
 
 $(TOP_STAMPS)/groute: $(TOP_DIR)/3_place.odb FORCE
-	@flow/common/stamp.py $@ $(TOP_DIR)/3_place.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/groute.tcl \
+	@flow/common/stamp.py $@ $(TOP_DIR)/3_place.odb $(TOP_EARLY_INPUTS) flow/gorai_dms/groute.tcl flow/gorai_dms/congestion.tcl \
 	    flow/gorai_dms/pictures.py
 
 $(TOP_DIR)/4_groute.odb: $(TOP_STAMPS)/groute
-	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/groute.tcl > $(TOP_LOGS)/4_groute.log 2>&1 \
+	$(TOP_EARLY_ENV) $(OPENROAD) flow/gorai_dms/groute.tcl > $(TOP_LOGS)/4_groute.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/4_groute.log; exit 1)
 	python3 flow/gorai_dms/pictures.py $(TOP_REPORTS)
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+TOP_CTS_INPUTS = $(TOP_DIR)/3_place.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/cts.tcl flow/gorai_dms/fences.tcl
+
+$(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
+	@flow/common/stamp.py $@ $(TOP_CTS_INPUTS)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/4_cts.log; exit 1)
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+TOP_GRT_INPUTS = $(TOP_DIR)/4_cts.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/grt.tcl flow/gorai_dms/fences.tcl \
+                 flow/gorai_dms/congestion.tcl flow/gorai_dms/pictures.py
+
+$(TOP_STAMPS)/grt: $(TOP_DIR)/4_cts.odb FORCE
+	@flow/common/stamp.py $@ $(TOP_GRT_INPUTS)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/grt.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/5_1_grt.log; exit 1)
+	python3 flow/gorai_dms/pictures.py $(TOP_REPORTS) 5_1_grt
+
+$(TOP_STAMPS)/route: $(TOP_DIR)/5_1_grt.odb FORCE
+	@flow/common/stamp.py $@ $(TOP_DIR)/5_1_grt.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/route.tcl
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
+	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/5_2_route.log; exit 1)
+
+# ======================================================================
+# Fill, final database and GDS
+# ======================================================================
+
+# The final stage starts from the routed database, or from the ECO's
+# where one stands (TOP_FINAL_SOURCE).
+TOP_FINAL_SOURCE ?= 5_2_route
+
+$(TOP_STAMPS)/final: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
+	@flow/common/stamp.py $@ $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_COMMON_INPUTS) flow/gorai_dms/final.tcl
+
+$(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
+	$(TOP_ENV) TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD) flow/gorai_dms/final.tcl \
+	    > $(TOP_LOGS)/6_final.log 2>&1 || (tail -30 $(TOP_LOGS)/6_final.log; exit 1)
+
+TOP_CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef \
+                fakeram_256x128.lef) $(abspath $(TILE_LEF))
+TOP_CELL_GDS  = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
+                asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds) $(abspath $(TILE_GDS))
+
+$(TOP_STAMPS)/gds: $(TOP_DIR)/6_final.odb FORCE
+	@flow/common/stamp.py $@ $(TOP_DIR)/6_final.odb $(TILE_GDS) $(TILE_LEF) flow/common/stream_gds.sh
+
+# The SRAM models of the platform have no layout.
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds
+	GDS_ALLOW_EMPTY='fakeram_.*' flow/common/stream_gds.sh gorai_dms $(abspath $(TOP_DIR)/6_final.def) \
+	    $(abspath $@) "$(TOP_CELL_LEFS)" "$(TOP_CELL_GDS)" > $(TOP_LOGS)/6_gds.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/6_gds.log; exit 1)
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+TOP_VIEW_CORNERS = slow fast typical
+
+$(TOP_STAMPS)/views: $(TOP_DIR)/6_final.odb FORCE
+	@flow/common/stamp.py $@ $(TOP_DIR)/6_final.odb $(TOP_COMMON_INPUTS) $(TILE_LIB_TYPICAL) \
+	    flow/gorai_dms/views.tcl
+
+$(TOP_DIR)/views/gorai_dms.lef: $(TOP_STAMPS)/views
+	@mkdir -p $(TOP_DIR)/views
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_ENV) TOP_VIEW_CORNER=$(corner) \
+	    $(OPENROAD) flow/gorai_dms/views.tcl > $(TOP_LOGS)/views_$(corner).log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/views_$(corner).log; exit 1);)
 
 # ======================================================================
 # Checks

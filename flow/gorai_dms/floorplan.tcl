@@ -189,12 +189,23 @@ set pin_channels [list \
     [list [expr {$west_x + $sram_width}] 0 [expr {$west_x + $sram_width + $pin_channel}] [expr {$hub_box_y - $halo}]] \
     [list [expr {$east_x + $sram_width}] 0 [expr {$east_x + $sram_width + $pin_channel}] $east_top]]
 
-# Collector and pass-through stage 2: the east column, centred on the spine
-set collector_x      [snap [expr {$tiles_end + 0.5}] 0.054]
-set collector_width  [expr {$die_width - $collector_x}]
-set collector_height [snap [expr {$member_area(collector) / $utilization / $collector_width}] $row_height]
-set collector_y      [snap [expr {($die_height - $collector_height) / 2}] $row_height]
-set collector_box    [list $collector_x $collector_y $die_width [expr {$collector_y + $collector_height}]]
+# Collector and pass-through stage 2: the east column, as a comb of
+# stripes over the whole height. The 8 x 192 result bits leave the tiles'
+# east edges over the full height of both rows, and a collector packed
+# around the spine would draw them all into the rows' spine-side M6
+# tracks (overflow at the east end of both rows in top run 4).
+set collector_x       [snap [expr {$tiles_end + 0.5}] 0.054]
+set collector_width   [expr {$die_width - $collector_x}]
+set collector_stripes 12
+set collector_pitch   [expr {$die_height / $collector_stripes}]
+set stripe_height     [snap [expr {$member_area(collector) / $utilization / $collector_width / $collector_stripes}] $row_height]
+set collector_boxes {}
+for {set stripe 0} {$stripe < $collector_stripes} {incr stripe} {
+    set y [snap [expr {($stripe + 0.5) * $collector_pitch - $stripe_height / 2}] $row_height]
+    lappend collector_boxes [list $collector_x $y $die_width [expr {$y + $stripe_height}]]
+}
+set collector_y      [lindex $collector_boxes 0 1]
+set collector_height [expr {[lindex $collector_boxes end 3] - $collector_y}]
 
 proc create_fence {name boxes pattern} {
     set block  [ord::get_db_block]
@@ -218,7 +229,7 @@ proc create_fence {name boxes pattern} {
 
 create_fence hub        [list $hub_box] hub
 create_fence west_stage [list $west_stage_box] west_stage
-create_fence collector  [list $collector_box] collector
+create_fence collector  $collector_boxes collector
 
 # Repeater strips: open rows in the middle of the spine and of every
 # channel between tiles, for the buffers of the long buses.
@@ -244,7 +255,7 @@ odb::dbStringProperty_create [ord::get_db_block] pin_channels $pin_channels
 # Every free spot outside the fences and strips is blocked, so that the
 # top's logic stays packed at its planned density and the rest of the
 # area stays for routing.
-set open_boxes [concat [list $hub_box $west_stage_box $collector_box] $strips $pin_channels]
+set open_boxes [concat [list $hub_box $west_stage_box] $collector_boxes $strips $pin_channels]
 
 # Macros hold no rows, so they need no blockage, and the global placer
 # would count a blockage on top of a macro twice.
@@ -332,7 +343,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Utilization over the fences and repeater strips; the pin channels are
 # kept clear for hold buffers and count apart.
 set fenced_area 0.0
-foreach box [concat [list $hub_box $west_stage_box $collector_box] $strips] {
+foreach box [concat [list $hub_box $west_stage_box] $collector_boxes $strips] {
     lassign $box x0 y0 x1 y1
     set fenced_area [expr {$fenced_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
@@ -346,11 +357,15 @@ puts [format "outline %.3f x %.3f um, aspect %.2f, west column %.2f um, hub %.2f
     $die_width $die_height [expr {$die_width / $die_height}] $west_column $hub_width]
 puts [format "top cells %.0f um2 in %.0f um2 of fences and strips (%.1f%%), pin channels %.0f um2, %.0f um2 blocked" \
     $cell_area $fenced_area [expr {100 * $cell_area / $fenced_area}] $channel_area $blocked_area]
-foreach {name box} [list hub $hub_box west_stage $west_stage_box collector $collector_box] {
-    lassign $box x0 y0 x1 y1
-    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-    puts [format "  %-10s %7.1f um2 of cells in %7.1f um2 (%.1f x %.1f um), %.1f%%" \
-        $name $member_area($name) $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100 * $member_area($name) / $area}]]
+foreach {name boxes} [list hub [list $hub_box] west_stage [list $west_stage_box] collector $collector_boxes] {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    puts [format "  %-10s %7.1f um2 of cells in %7.1f um2 (%d box(es), each %.1f x %.1f um), %.1f%%" \
+        $name $member_area($name) $area [llength $boxes] [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+        [expr {100 * $member_area($name) / $area}]]
 }
 
 # ======================================================================
@@ -378,10 +393,9 @@ set_io_pin_constraint -region left:[expr {$stage_high + 2}]-[expr {$die_height -
 set north_pt_out [concat pt_out_valid [lrange [bus pt_out_data 256] 0 127]]
 set south_pt_out [lrange [bus pt_out_data 256] 128 255]
 set band         [concat band_valid band_ready [bus band_data 192] [bus band_row 11] [bus band_col 11]]
-# East pins stay beside the collector column, which holds the output
-# registers of both interfaces. The 473 pins need about 46 um of edge at
-# the pin pitch, so the span is kept at 75 um where the column is shorter.
-set east_span [expr {max($collector_height, 75.0)}]
+# East pins stay beside the collector comb, which holds the output
+# registers of both interfaces, over its whole span.
+set east_span $collector_height
 set east_low  [expr {$collector_y + ($collector_height - $east_span) / 2}]
 set east_step [expr {$east_span / 3}]
 set east_1    [expr {$east_low + $east_step}]

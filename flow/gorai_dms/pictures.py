@@ -2,10 +2,11 @@
 # ----------------------------------------------------------------------
 # pictures.py    Placement and M6 congestion pictures of the top
 # ----------------------------------------------------------------------
-"""Usage: pictures.py REPORTS_DIR
+"""Usage: pictures.py REPORTS_DIR [STAGE]
 
-Reads 4_groute_layout.csv and 4_groute_gcells.csv from REPORTS_DIR and
-writes 4_groute_placement.png and 4_groute_congestion_M6.png beside them.
+Reads STAGE_layout.csv and STAGE_gcells.csv from REPORTS_DIR and writes
+STAGE_placement.png and STAGE_congestion_M6.png beside them. STAGE is
+4_groute unless given.
 The PNG files are written with zlib alone, because the GUI's image export
 needs a display.
 """
@@ -144,10 +145,11 @@ def main(argv):
     if len(argv) != 2:
         sys.exit("usage: pictures.py REPORTS_DIR")
     reports = pathlib.Path(argv[1])
-    layout = read_layout(reports / "4_groute_layout.csv")
-    gcells = list(csv.DictReader(open(reports / "4_groute_gcells.csv")))
-    placement_picture(layout, reports / "4_groute_placement.png")
-    congestion_picture(layout, gcells, "M6", reports / "4_groute_congestion_M6.png")
+    stage = sys.argv[2] if len(sys.argv) > 2 else "4_groute"
+    layout = read_layout(reports / f"{stage}_layout.csv")
+    gcells = list(csv.DictReader(open(reports / f"{stage}_gcells.csv")))
+    placement_picture(layout, reports / f"{stage}_placement.png")
+    congestion_picture(layout, gcells, "M6", reports / f"{stage}_congestion_M6.png")
 
 
 if __name__ == "__main__":

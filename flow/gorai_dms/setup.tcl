@@ -27,24 +27,28 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(TILE_LEF)
 
 # ======================================================================
-# Timing views, slow and fast
+# Timing views
 # ======================================================================
 
-define_corners slow fast
-foreach {corner tag date} {slow SS 211120 fast FF 211120} {
+# Slow and fast for the stages; a view of the top is written with one
+# corner alone (TOP_CORNERS).
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : {slow fast}}]
+set corner_tags {slow SS fast FF typical TT}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
     foreach flavor {LVT RVT SLVT} {
         foreach group {AO OA SIMPLE} {
-            read_liberty -corner $corner $libs/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_${date}.lib.gz
+            read_liberty -corner $corner $libs/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_211120.lib.gz
         }
         read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
         read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
     }
-    # The SRAMs have a typical view only, which serves both corners.
+    # The SRAMs have a typical view only, which serves every corner.
     read_liberty -corner $corner $libs/fakeram_256x64.lib
     read_liberty -corner $corner $libs/fakeram_256x128.lib
+    read_liberty -corner $corner $::env(TILE_LIB_[string toupper $corner])
 }
-read_liberty -corner slow $::env(TILE_LIB_SLOW)
-read_liberty -corner fast $::env(TILE_LIB_FAST)
 
 # ======================================================================
 # Wire models

@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# cts.tcl    Clock trees, hold repair and legalization of the top
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/3_place.odb
+read_constraints $::env(TOP_FUNC_SDC)
+set_top_wire_rc
+source [file dirname [info script]]/fences.tcl
+
+proc report_stage {title} {
+    puts "\n==== $title"
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    puts [format "cell area %.0f um2" [cell_area]]
+}
+
+set block [ord::get_db_block]
+
+# ======================================================================
+# SRAM clock pins
+# ======================================================================
+
+# The tree builder would put the SRAMs on the macro tree with the tiles,
+# and clock them far from the registers that they talk to. Their clock
+# pins are taken off before the tree is built and hung on the register
+# tree's nearest leaf after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+# The tiles' views give their own insertion delay (max_clock_tree_path),
+# so the tree reaches each tile's clock pin early by that much.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+
+# Each SRAM joins the leaf net of the same clock whose driver is nearest.
+# A leaf net is one that reaches a sink; the tree's buffers, inverters and
+# delay cells are passed through.
+proc clock_leaves {root} {
+    set leaves {}
+    set front [list [[ord::get_db_block] findNet $root]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            set leaf 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set master [[$iterm getInst] getMaster]
+                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                    foreach out [[$iterm getInst] getITerms] {
+                        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                } else {
+                    set leaf 1
+                }
+            }
+            if {$leaf} { lappend leaves $net }
+        }
+        set front $next
+    }
+    return $leaves
+}
+
+foreach entry $sram_clocks {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach net [clock_leaves $root] {
+        foreach driver [$net getITerms] {
+            if {[$driver getIoType] ne "OUTPUT"} continue
+            lassign [$driver getAvgXY] found dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 10 "no leaf of $root for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "%s clock on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+
+set ::clock_tree_built 1
+read_constraints $::env(TOP_FUNC_SDC)
+claim_new_cells
+detailed_placement -max_displacement {60 60}
+estimate_parasitics -placement
+report_stage "clock tree"
+
+# ======================================================================
+# Skew and insertion delay
+# ======================================================================
+
+set reports $build/reports
+file mkdir $reports
+report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
+report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
+
+# ======================================================================
+# Timing repair after the tree
+# ======================================================================
+
+# Hold is repaired with its margin at both corners; the margin keeps the
+# few picoseconds that detailed routing and extraction take back.
+repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+claim_new_cells
+detailed_placement -max_displacement {60 60}
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+report_stage "repair after the tree"
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/4_cts_hold.rpt
+
+write_db $build/4_cts.unchecked.odb
+check_placement -verbose
+file rename -force $build/4_cts.unchecked.odb $build/4_cts.odb

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# grt.tcl    Global route and repair of the top after the tree
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(TOP_FUNC_SDC)
+set_top_wire_rc
+source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/congestion.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+proc report_stage {title} {
+    puts "\n==== $title"
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    puts [format "cell area %.0f um2" [cell_area]]
+}
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# M8 and M9 carry the supply only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+# M6 and M7 run over the tiles, where no cell pin needs access, so they
+# keep nearly all their tracks; the lower layers keep the stock margin.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.05
+
+pin_access
+global_route -congestion_report_file $reports/5_1_grt_overflow.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# ======================================================================
+# Repair on global-route parasitics
+# ======================================================================
+
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length 100
+read_constraints $::env(TOP_FUNC_SDC)
+repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+
+global_route -start_incremental
+claim_new_cells
+detailed_placement -max_displacement {60 60}
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_overflow_repaired.rpt
+estimate_parasitics -global_routing
+report_stage "repair after global route"
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+
+report_congestion $reports 5_1_grt
+check_placement -verbose
+write_db $build/5_1_grt.odb
