@@ -65,8 +65,15 @@ def textured_scene(rng, width, height):
 
 
 def ramp_scene(rng, width, height):
-    # rises by 33 a column, so groups 32 columns apart differ in their means
-    return [[160 + 33 * c + rng.randrange(-40, 40) for c in range(width)] for _ in range(height)]
+    # rises by 2 a column, so groups 32 columns apart differ in their means,
+    # with one sample in 16 bright enough to saturate at unit gain
+    scene = []
+    for _ in range(height):
+        line = [10 + 2 * c + rng.randrange(-2, 3) for c in range(width)]
+        for c in rng.sample(range(width), width // 16):
+            line[c] = rng.randrange(256, 4096)
+        scene.append(line)
+    return scene
 
 
 def settings_writes(width, height, black, gain, shift, shifts, res_gain):
@@ -225,7 +232,7 @@ def case_network():
     regs = dm.weight_writes(full_scale_lane_weights(rng))
     frames = [
         (64, 8, 0, 16, 8, (2, 1, 0), 7),
-        (64, 8, 0, 16, 8, (9, 9, 12), 7),
+        (64, 8, 0, 1, 0, (9, 9, 12), 7),
     ]
     regs += settings_writes(*frames[0])
 
@@ -234,7 +241,8 @@ def case_network():
     dark = [[rng.randrange(320, 1600) for _ in range(64)] for _ in range(8)]
     stream = frame_beats(dark, settings_writes(*frames[1]))
 
-    # Large shifts leave each band near its residual, which tracks the ramp.
+    # Large shifts leave each band near its residual, which tracks the ramp,
+    # and the front end runs at unit gain with no shift.
     stream += frame_beats(ramp_scene(rng, 64, 8))
     return regs, stream
 
