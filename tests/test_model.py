@@ -429,6 +429,71 @@ def test_cases_replay():
         assert read_hex(os.path.join(CASES, case + ".status.hex")) == [status]
 
 
+def case_frames(name):
+    # frames as the front end completes them, with their settings
+    regs = load_regs(os.path.join(CASES, name + ".regs.hex"))
+    block = dm.Block()
+    for addr, data in regs:
+        block.write_register(addr, data)
+    frames = []
+    for entry in read_hex(os.path.join(CASES, name + ".mos.hex")):
+        if entry & dm.END_OF_STREAM:
+            break
+        if entry & dm.REGISTER_ENTRY:
+            block.write_register((entry >> 32) & 0xFFFF, entry & 0xFFFFFFFF)
+            continue
+        frames += block.front.beat((entry >> 48) & 1, (entry >> 49) & 1, entry & ((1 << 48) - 1),
+                                   block.registers)
+    return frames, block.memory
+
+
+def layer3_cases(frame, settings, memory):
+    for row in range(settings.height):
+        for col in dm.output_columns(settings.width):
+            weights = memory.phase_weights(dm.pixel_phase(row, col))
+            inputs = dm.network_inputs(dm.window(frame, row, col))
+            h1 = [dm.relu8(dm.requantize(dm.layer_sum(weights[1][n], inputs), settings.shift1))
+                  for n in range(16)]
+            h2 = [dm.relu8(dm.requantize(dm.layer_sum(weights[2][n], h1), settings.shift2))
+                  for n in range(16)]
+            residual = sum(inputs[25:29]) * settings.res_gain
+            for n in range(16):
+                yield dm.requantize(dm.layer_sum(weights[3][n], h2), settings.shift3), residual
+
+
+def test_network_case_reaches_the_clip():
+    # Layer-3 values past 16 bits after the shift in both directions, with a
+    # residual strictly inside the band range so that a wrong clip shows.
+    frames, memory = case_frames("network")
+    frame, settings = frames[0]
+    seen = set()
+    for value, residual in layer3_cases(frame, settings, memory):
+        if 0 < residual < 4095:
+            if value >= 1 << 15:
+                seen.add("high")
+            if value < -(1 << 15):
+                seen.add("low")
+    assert seen == {"high", "low"}
+
+
+def test_network_case_residual_follows_the_ramp():
+    # Neighbouring groups of a row differ in their residual, and no band of
+    # the ramp frame saturates.
+    frames, memory = case_frames("network")
+    frame, settings = frames[1]
+    columns = dm.output_columns(settings.width)
+    groups = [columns[8 * g:8 * g + 8] for g in range(settings.width // 8)]
+    for row in range(settings.height):
+        for first, second in zip(groups, groups[1:]):
+            for a, b in zip(first, second):
+                means_a = dm.network_inputs(dm.window(frame, row, a))[25:29]
+                means_b = dm.network_inputs(dm.window(frame, row, b))[25:29]
+                assert sum(means_a) != sum(means_b)
+    bands = [band for value, residual in layer3_cases(frame, settings, memory)
+             for band in [min(4095, max(0, value + residual))]]
+    assert all(0 < band < 4095 for band in bands)
+
+
 # ======================================================================
 # Peak workload toggle
 # ======================================================================
