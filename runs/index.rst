@@ -104,3 +104,23 @@ area without taps. Records are in the files named.
      - 
      - 
      - function_01_bench_and_mutants.rst
+   * - function 2
+     - 0e40247
+     - bench, coverage, mutants (both levels)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function_02_survivors_coverage_xprop.rst
+   * - four-state 1
+     - 0e40247
+     - Icarus run after reset, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function_02_survivors_coverage_xprop.rst
