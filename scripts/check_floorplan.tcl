@@ -31,17 +31,11 @@ proc flow_setting {path name} {
 # Shared checks
 # ======================================================================
 
+# Measures shared with the final target script
+source [file dirname [info script]]/targets.tcl
+
 proc check_utilization {target tolerance_low tolerance_high} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ni {CORE CORE_WELLTAP BLOCK}} continue
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-    set percent [expr {100.0 * $area / $core_area}]
+    set percent [lindex [core_utilization] 0]
     puts [format "utilization %.1f%% (target %.0f%%, allowed %.0f%% to %.0f%%)" \
         $percent $target [expr {$target - $tolerance_low}] [expr {$target + $tolerance_high}]]
     if {$percent < $target - $tolerance_low || $percent > $target + $tolerance_high} {

@@ -38,6 +38,9 @@ proc gap {a b} {
 
 set database $::env(TOP_CHECK_DB)
 
+# Measures shared with the final target script
+source [file dirname [info script]]/targets.tcl
+
 # ======================================================================
 # Design
 # ======================================================================
@@ -127,6 +130,7 @@ set utilization [expr {$open_area > 0 ? 100 * $cell_area / $open_area : 0}]
 verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
     [format "%.1f%% of %.0f um2 of fences and strips (cells %.0f um2), target %.0f%% +- %.0f; %d cells in the pin channels" \
         $utilization $open_area $cell_area $target_utilization $utilization_margin $channel_cells]
+puts "     fences: [join [lmap fence [fence_utilization] {format {%s %.1f%%} [lindex $fence 0] [lindex $fence 1]}] {, }]"
 verdict placed_inside [expr {[llength $outside] == 0}] \
     "[llength $outside] cells outside fences and strips [lrange $outside 0 4]"
 verdict fence_members [expr {[llength $astray] == 0}] \
@@ -188,22 +192,17 @@ foreach tile $tiles {
 verdict orientation [expr {[llength $tiles] == 8 && [llength $srams] == 10 && [llength $wrong] == 0}] \
     "[llength $tiles] tiles, [llength $srams] SRAMs [lrange $wrong 0 4]"
 
+# Widths from the target script's measure, which the final check shares
 set channels {}
-foreach row {north south} {
-    set ordered [lsort -real -index 0 [dict get $rows $row]]
+dict for {row ordered} [tile_rows] {
     set indices [lmap tile $ordered {lindex $tile 1}]
     if {$indices ne [lsort -integer $indices]} { lappend channels "$row row out of order $indices" }
-    for {set k 1} {$k < [llength $ordered]} {incr k} {
-        set width [expr {[lindex $ordered $k 2 0] - [lindex $ordered [expr {$k - 1}] 2 2]}]
-        lappend channels [format "%s %.2f" $row $width]
-        if {$width > $channel_limit || $width < 0} { lappend channels "too wide" }
-    }
 }
-set north_bottom [tcl::mathfunc::min {*}[lmap tile [dict get $rows north] {lindex $tile 2 1}]]
-set south_top    [tcl::mathfunc::max {*}[lmap tile [dict get $rows south] {lindex $tile 2 3}]]
-set spine [expr {$north_bottom - $south_top}]
-lappend channels [format "spine %.2f" $spine]
-if {$spine > $channel_limit || $spine < 0} { lappend channels "too wide" }
+foreach channel [tile_channels] {
+    lassign $channel label width
+    lappend channels [format "%s %.2f" [lindex $label 0] $width]
+    if {$width > $channel_limit || $width < 0} { lappend channels "too wide" }
+}
 verdict channels [expr {[lsearch -glob $channels "*o*of order*"] < 0 && [lsearch $channels "too wide"] < 0}] \
     [join $channels ", "]
 
@@ -329,7 +328,9 @@ for {set chain 0} {$chain < 21} {incr chain} {
     set clocks {}
     set end ""
     while {1} {
-        set link [next_link $net $chain 8]
+        # Long scan nets to the east tiles carry a repeater every 100 um,
+        # so the trace follows up to 32 buffers and inverters.
+        set link [next_link $net $chain 32]
         if {[lindex $link 0] ne "pin"} break
         set inst [[lindex $link 1] getInst]
         if {[[$inst getMaster] getName] eq "dms_tile"} {
