@@ -19,3 +19,5 @@ FORCE:
 include flow/dms_tile.mk
 -include flow/gorai_dms.mk
 -include ci.mk
+-include flow/checks.mk
+-include flow/signoff.mk

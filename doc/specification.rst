@@ -285,7 +285,13 @@ requantized, and change only when the sequencer starts row 0 of a frame.
 
 A slot is taken when ``rst_n`` and ``ctl_valid`` are both high at the
 same edge. ``ctl_layer`` = 0 in a valid slot is not used by the
-sequencer, and the tile then changes no output. The four means must
+sequencer. Between layers the tile then changes no output, but inside a
+layer (after its first step and before its last) the slot's products are
+added to the accumulators like those of a step. A layer reads the outputs
+of the layer before it, which are complete six edges after that layer's
+last slot, so a layer of a group must start at least six cycles after the
+last slot of the layer it reads. The sequencer's empty slots give this
+spacing. The four means must
 arrive in valid layer-1 slots of steps 12 to 14. The settings ports are
 read up to three edges after a layer's last slot, so they must hold for
 three cycles after the last layer-3 slot of a frame. The flush period's
@@ -448,7 +454,13 @@ The hub on the west side holds two SRAM pair columns of 44.44 um
 (2 x 16.72 um, a 7 um pin channel and 2 um halos), the fenced hub-logic
 region and the pass-through stage-1 strip at the west edge. Two rows of
 four tiles fill the middle with 4.1 um channels and a 10.2 um spine. The
-collector and pass-through stage 2 stand in a fenced column on the east
-side. The top's own logic is placed only in fenced regions sized at 54%
+collector and pass-through stage 2 stand in the east column, fenced as
+twelve equal stripes spread over the whole height of the die. The 8 x 192
+result bits leave the tiles' east edges over the full height of both rows
+and cross the tiles east on M6, so a collector packed around the spine
+would draw them onto the rows' spine-side tracks, where the first global
+route with the real tile overflowed (top run 4). The east pins span the
+stripes: pass-through bits 0 to 127 in the north third, the band output in
+the middle third and bits 128 to 255 in the south third. The top's own logic is placed only in fenced regions sized at 54%
 and in repeater strips in the channels, and placement blockages cover the
 rest of the free area.

@@ -11,10 +11,12 @@ TOP_LOGS        = $(TOP_DIR)/logs
 TOP_REPORTS     = $(TOP_DIR)/reports
 TOP_ORFS        = $(TOP_DIR)/orfs
 
-# The tile's views, written by the tile flow. Synthesis, floorplan and
-# placement run with ideal clocks and take the early views of the placed
-# tile; the clock tree and every later stage take the final views, whose
-# clock latency the tree balances.
+# The tile's views, written by the tile flow. Every stage takes the final
+# LEF, which the layout must be made with. Synthesis, floorplan and
+# placement run with ideal clocks and take the timing views of the placed
+# tile (early views, ideal clocks too); the clock tree and every later
+# stage take the final timing views, whose clock latency the tree
+# balances.
 TILE_VIEWS       ?= build/dms_tile/views
 TILE_LEF         ?= $(TILE_VIEWS)/dms_tile.lef
 TILE_LIB_SLOW    ?= $(TILE_VIEWS)/dms_tile_slow.lib
@@ -27,7 +29,7 @@ TOP_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ENV_BASE = TOP_DIR=$(TOP_DIR) TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
                PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES)
-TOP_EARLY_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_EARLY)/dms_tile.lef \
+TOP_EARLY_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_LEF) \
                 TILE_LIB_SLOW=$(TILE_EARLY)/dms_tile_slow.lib TILE_LIB_FAST=$(TILE_EARLY)/dms_tile_fast.lib \
                 TILE_LIB_TYPICAL=$(TILE_EARLY)/dms_tile_typical.lib
 TOP_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
@@ -74,11 +76,11 @@ $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth
 # ======================================================================
 
 TOP_EARLY_INPUTS  = $(TOP_FUNC_SDC) flow/gorai_dms/setup.tcl flow/common/util.tcl \
-                    $(addprefix $(TILE_EARLY)/,dms_tile.lef dms_tile_slow.lib dms_tile_fast.lib)
+                    $(TILE_LEF) $(addprefix $(TILE_EARLY)/,dms_tile_slow.lib dms_tile_fast.lib)
 TOP_COMMON_INPUTS = $(TOP_FUNC_SDC) flow/gorai_dms/setup.tcl flow/common/util.tcl \
                     $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/1_synth.v $(TOP_EARLY_INPUTS) flow/gorai_dms/floorplan.tcl \
-                       flow/gorai_dms/pdn.tcl $(wildcard flow/common/scan_swap.tcl) scripts/bump_sources.py
+                       flow/gorai_dms/pdn.tcl $(wildcard flow/common/scan_swap.tcl)
 
 $(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v FORCE
 	@flow/common/stamp.py $@ $(TOP_FLOORPLAN_INPUTS)
@@ -87,7 +89,12 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	$(TOP_EARLY_ENV) $(OPENROAD) flow/gorai_dms/floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/2_floorplan.log; exit 1)
-	python3 scripts/bump_sources.py $(TOP_DIR)/2_floorplan.def > $(TOP_DIR)/bump_sources.toml
+
+# The bump sources follow the outline and the M9 straps. The sign-off
+# reads the committed copy; this target writes it anew from the floorplan.
+.PHONY: top-bumps
+top-bumps: $(TOP_DIR)/2_floorplan.odb
+	python3 scripts/bump_sources.py $(TOP_DIR)/2_floorplan.def > signoff/gorai_dms_bumps.toml
 
 # ======================================================================
 # Placement and scan chains

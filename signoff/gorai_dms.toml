@@ -2,7 +2,7 @@
 # gorai_dms.toml    Sign-off configuration of the Gorai-DMS top
 # ----------------------------------------------------------------------
 
-include  = "signoff/gorai_dms.limits.toml"
+include  = ["signoff/gorai_dms.limits.toml", "signoff/gorai_dms_bumps.toml"]
 design   = "designs/gorai_dms.json"
 patience = 4
 
@@ -58,3 +58,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# The bench's sustained full-rate run (test=workload) gives the activity.
+# The bump feed points stand in signoff/gorai_dms_bumps.toml, written from
+# the floorplan by make top-bumps.

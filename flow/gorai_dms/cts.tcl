@@ -52,9 +52,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 
-# Each SRAM joins the leaf net of the same clock whose driver is nearest.
-# A leaf net is one that reaches a sink; the tree's buffers, inverters and
-# delay cells are passed through.
+# Each SRAM joins a leaf net of the same clock. A leaf net is one that
+# clocks flip-flops; the tree's buffers, inverters and delay cells are
+# passed through, and a net that reaches only clock gates is no leaf,
+# because it is early by the gates' own branch.
 proc clock_leaves {root} {
     set leaves {}
     set front [list [[ord::get_db_block] findNet $root]]
@@ -69,7 +70,7 @@ proc clock_leaves {root} {
                     foreach out [[$iterm getInst] getITerms] {
                         if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                     }
-                } else {
+                } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
                     set leaf 1
                 }
             }
@@ -80,16 +81,20 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+# The leaf is the one with a flip-flop clock pin nearest to the SRAM's,
+# and a clock buffer beside the SRAM takes its clock from there, so that
+# the SRAM sees about the latency of the registers it talks to.
+set sram_buffer 0
 foreach entry $sram_clocks {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e30
     foreach net [clock_leaves $root] {
-        foreach driver [$net getITerms] {
-            if {[$driver getIoType] ne "OUTPUT"} continue
-            lassign [$driver getAvgXY] found dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        foreach sink [$net getITerms] {
+            if {![regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} continue
+            lassign [$sink getAvgXY] found sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
             if {$distance < $best_distance} {
                 set best $net
                 set best_distance $distance
@@ -99,9 +104,16 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         utl::error FLW 10 "no leaf of $root for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "%s clock on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    set name sram_clock_buffer_[incr sram_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clock from %s by %s, nearest flop %.1f um away" [[$iterm getInst] getName] \
+        [$best getName] $name [ord::dbu_to_microns $best_distance]]
 }
 
 set ::clock_tree_built 1
