@@ -18,7 +18,7 @@ TILE_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_ENV = TILE_DIR=$(TILE_DIR) TILE_FUNC_SDC=$(TILE_FUNC_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) \
            PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-final tile-views \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-views \
         tile-place-check ci-flow
 
 tile-synth:     $(TILE_DIR)/1_synth.v
@@ -27,6 +27,7 @@ tile-place:     $(TILE_DIR)/3_place.odb
 tile-cts:       $(TILE_DIR)/4_cts.odb
 tile-groute:    $(TILE_DIR)/5_1_grt.odb
 tile-route:     $(TILE_DIR)/5_2_route.odb
+tile-eco:       $(TILE_DIR)/5_3_eco.odb
 tile-final:     $(TILE_DIR)/6_final.gds
 tile-views:     $(TILE_DIR)/views/dms_tile.lef
 tile-early-views: $(TILE_DIR)/views_early/dms_tile.lef
@@ -160,11 +161,27 @@ $(TILE_DIR)/5_2_route.odb: $(TILE_STAMPS)/route
 	    || (tail -30 $(TILE_LOGS)/5_2_route.log; exit 1)
 
 # ======================================================================
+# ECO on the routed tile
+# ======================================================================
+
+# Port buffers, threshold swaps and hold buffers judged on the extracted
+# tile, which then is routed again.
+TILE_ECO_INPUTS = $(TILE_DIR)/5_2_route.odb $(TILE_FUNC_SDC) flow/dms_tile/setup.tcl \
+                  flow/dms_tile/eco.tcl flow/common/util.tcl
+
+$(TILE_STAMPS)/eco: $(TILE_DIR)/5_2_route.odb FORCE
+	@flow/common/stamp.py $@ $(TILE_ECO_INPUTS)
+
+$(TILE_DIR)/5_3_eco.odb: $(TILE_STAMPS)/eco
+	$(TILE_ENV) $(TILE_TIME) $(OPENROAD) flow/dms_tile/eco.tcl > $(TILE_LOGS)/5_3_eco.log 2>&1 \
+	    || (tail -30 $(TILE_LOGS)/5_3_eco.log; exit 1)
+
+# ======================================================================
 # Fill, final database and GDS
 # ======================================================================
 
-$(TILE_STAMPS)/fill: $(TILE_DIR)/5_2_route.odb FORCE
-	@flow/common/stamp.py $@ $(TILE_DIR)/5_2_route.odb flow/dms_tile/setup.tcl flow/dms_tile/fill.tcl \
+$(TILE_STAMPS)/fill: $(TILE_DIR)/5_3_eco.odb FORCE
+	@flow/common/stamp.py $@ $(TILE_DIR)/5_3_eco.odb flow/dms_tile/setup.tcl flow/dms_tile/fill.tcl \
 	    flow/common/util.tcl
 
 $(TILE_DIR)/6_1_fill.odb: $(TILE_STAMPS)/fill

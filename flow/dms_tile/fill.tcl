@@ -4,7 +4,7 @@
 
 source flow/dms_tile/setup.tcl
 
-load_tile $tile_dir/5_2_route.odb
+load_tile $tile_dir/5_3_eco.odb
 
 # Decaps first, largest to smallest, so that the fillers take only what
 # the decaps cannot use. Every flavour is offered, because a gap takes a

@@ -22,8 +22,15 @@ switch -glob $stage {
         estimate_parasitics -global_routing
     }
     default {
+        # Each corner reads the SPEF on its own: extracted once into a
+        # session with two corners, hold at FF read 26 ps off sign-off's.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        file mkdir $tile_dir/reports
+        write_spef $tile_dir/reports/$stage.spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner $tile_dir/reports/$stage.spef
+        }
     }
 }
 
@@ -68,6 +75,13 @@ foreach corner {slow fast} {
     puts "CORNER $corner"
     report_clock_skew -setup -scenes $corner
     report_clock_skew -hold -scenes $corner
+    report_clock_latency -scenes $corner
+}
+
+# The same without the 5% derates, as the top's balancing reads them
+unset_timing_derate
+foreach corner {slow fast} {
+    puts "CORNER $corner nominal"
     report_clock_latency -scenes $corner
 }
 
