@@ -112,8 +112,13 @@ set_input_delay {*}$cfg_outside  -min 0 [get_ports cfg_rst_n]
 # Both reset pins are asynchronous and reach only the first stage of a
 # reset synchronizer. Each is bounded to one period of its own clock,
 # external delay included, and keeps the hold check of a clocked port.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay $cfg_period  -ignore_clock_latency -from [get_ports cfg_rst_n]
+# The external delay counts from the registers' mean clock arrival, which
+# the bound leaves out, so the bound is that arrival plus one period.
+# With the flow's two corners loaded, the slow corner's arrival is taken.
+if {[catch {mean_clock_arrival core_clk} core_mean]} { set core_mean [mean_clock_arrival core_clk slow] }
+if {[catch {mean_clock_arrival cfg_clk} cfg_mean]}   { set cfg_mean  [mean_clock_arrival cfg_clk slow] }
+set_max_delay [expr {$core_period + $core_mean}] -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {$cfg_period + $cfg_mean}]   -ignore_clock_latency -from [get_ports cfg_rst_n]
 
 # Chains never mix the two domains, so only the register-port bridge
 # crosses, as in functional mode. The clocks keep no phase relation in

@@ -4,7 +4,7 @@
 
 SIGNOFF ?= signoff
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks
 
 # The tile's run stands in build/signoff/dms_tile, where the top's check
 # of its levels finds it. A check that fails does not stop the rest: run
@@ -16,3 +16,15 @@ signoff-tile: $(TILE_DIR)/views/dms_tile.lef $(TILE_DIR)/6_final.gds
 
 signoff-top: signoff-tile $(TOP_DIR)/6_final.gds $(TOP_DIR)/views/gorai_dms.lef
 	$(SIGNOFF) run signoff/gorai_dms.toml --out build/signoff/gorai_dms
+
+# The project's own scripts: scan shift, flat timing, targets, the
+# four-state run and the clock trees of both levels
+signoff-checks: signoff-top
+	$(MAKE) -k checks xprop clock-report
+
+.PHONY: clock-report
+clock-report:
+	set -o pipefail; $(foreach corner,slow fast,CLOCK_LEVEL=dms_tile CLOCK_DB=$(TILE_DIR)/6_final.odb CLOCK_CORNER=$(corner) \
+	    $(TILE_ENV) $(OPENROAD) scripts/clock_report.tcl | grep -E 'FIGURE|MACRO|FAIL' || exit 1;)
+	set -o pipefail; $(foreach corner,slow fast,CLOCK_LEVEL=gorai_dms CLOCK_DB=$(TOP_DIR)/6_final.odb CLOCK_CORNER=$(corner) \
+	    $(TOP_ENV) $(OPENROAD) scripts/clock_report.tcl | grep -E 'FIGURE|MACRO|FAIL' || exit 1;)

@@ -49,6 +49,22 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, sampled by dms_reset_sync"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.cfg_rst_late_n"]
+modes  = ["func"]
+reason = "the bridge's core half is reset one cfg_clk cycle after the cfg half, through u_bridge_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_req_q", "u_regs.core_ack"]
+reason = "request and acknowledge of the register-port handshake, each through a two-flop dms_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_we_q", "u_regs.cfg_addr_q", "u_regs.cfg_wdata_q", "u_regs.core_rdata"]
+reason = "held from before the request (or acknowledge) is synchronized, and captured by clock gates enabled from req_sync and ack_sync"
+
 # ======================================================================
 # Scan
 # ======================================================================

@@ -46,11 +46,12 @@ puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
 # ======================================================================
 
 # The tiles' views give their own insertion delay (max_clock_tree_path),
-# so the tree reaches each tile's clock pin early by that much.
+# so the tree reaches each tile's clock pin early by that much. Levels are
+# balanced across the clock gates, whose branches otherwise came out up to
+# 850 ps apart (third tree of top run 5).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    -repair_clock_nets
+    -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # Each SRAM joins a leaf net of the same clock. A leaf net is one that
 # clocks flip-flops; the tree's buffers, inverters and delay cells are
@@ -82,8 +83,10 @@ proc clock_leaves {root} {
 }
 
 # The leaf is the one with a flip-flop clock pin nearest to the SRAM's,
-# and a clock buffer beside the SRAM takes its clock from there, so that
-# the SRAM sees about the latency of the registers it talks to.
+# and a clock buffer beside that flip-flop drives the wire to the SRAM,
+# so that the SRAM sees about the latency of the registers it talks to.
+# Hung on the leaf net itself, a line buffer 94 um from its nearest flop
+# came out 420 ps after the registers (fourth tree of top run 5).
 set sram_buffer 0
 foreach entry $sram_clocks {
     lassign $entry iterm root
@@ -98,6 +101,8 @@ foreach entry $sram_clocks {
             if {$distance < $best_distance} {
                 set best $net
                 set best_distance $distance
+                set best_x $sx
+                set best_y $sy
             }
         }
     }
@@ -105,14 +110,14 @@ foreach entry $sram_clocks {
         utl::error FLW 10 "no leaf of $root for [[$iterm getInst] getName]"
     }
     set name sram_clock_buffer_[incr sram_buffer]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
     set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation [expr {int($best_x)}] [expr {int($best_y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s clock from %s by %s, nearest flop %.1f um away" [[$iterm getInst] getName] \
+    puts [format "%s clock on %s by %s, nearest flop %.1f um away" [[$iterm getInst] getName] \
         [$best getName] $name [ord::dbu_to_microns $best_distance]]
 }
 
@@ -139,7 +144,7 @@ report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
 # Hold is repaired with its margin at both corners; the margin keeps the
 # few picoseconds that detailed routing and extraction take back.
 repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 claim_new_cells
 detailed_placement -max_displacement {60 60}
 optimize_mirroring

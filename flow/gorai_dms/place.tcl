@@ -80,17 +80,31 @@ stitch_domain cfg_clk 20 1
 
 # A scan port wired straight to a far tile's pin is one long net that
 # repair does not buffer from the port. Each port gets a buffer beside
-# its pin, and repair then adds the repeaters on the far side.
+# its pin, and repair then adds the repeaters on the far side. An output
+# port's buffer drives the port alone, since the chain's last flop also
+# drives functional logic.
 proc buffer_scan_port {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     set net   [$bterm getNet]
     lassign [$bterm getFirstPinLocation] found x y
-    set x [ord::dbu_to_microns $x]
-    set y [expr {[ord::dbu_to_microns $y] + 1.0}]
     set tag [string map {[ _ ] {}} $name]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
-        -location [list $x $y] -buffer_name ${tag}_port_buffer -net_name ${tag}_port
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master ${tag}_port_buffer]
+    set port_net [odb::dbNet_create $block ${tag}_port]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+        foreach load $loads { $load connect $port_net }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
 }
 for {set bit 0} {$bit < 21} {incr bit} {
     buffer_scan_port "scan_in\[$bit\]"
