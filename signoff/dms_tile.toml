@@ -2,7 +2,7 @@
 # dms_tile.toml    Sign-off configuration of the CNN tile
 # ----------------------------------------------------------------------
 
-include = "signoff/dms_tile.limits.toml"
+include = ["signoff/dms_tile.limits.toml", "signoff/dms_tile_ir.toml"]
 design  = "designs/dms_tile.json"
 
 [files]
@@ -63,3 +63,13 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# The bench's sustained full-rate run gives the activity. The sources,
+# at the top's M8 via stacks over the worst-aligned copy, stand in
+# signoff/dms_tile_ir.toml (make tile-ir-sources).
+[power]
+workload = "test=workload"
