@@ -156,8 +156,11 @@ if {[llength $changed]} {
     check_placement -verbose
     check_antennas -report_file $tile_dir/reports/5_3_eco_antenna.rpt
 
+    # Extraction drops the router's patches, so the database is written
+    # first.
+    write_db $tile_dir/5_3_eco.odb
     annotate after
     report_slack after
+} else {
+    write_db $tile_dir/5_3_eco.odb
 }
-
-write_db $tile_dir/5_3_eco.odb
