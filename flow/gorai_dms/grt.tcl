@@ -39,27 +39,20 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 
 pin_access
-global_route -congestion_report_file $reports/5_1_grt_overflow.rpt -verbose
+# The global router counts M6 over the tiles at about 60% of its tracks
+# (resources of 1.72M on M6 against 2.76M on M7 at the same pitch, with
+# or without the power grid; top run 5), and reports overflow where the
+# nets at the busiest cut fill about half of the real tracks. Its
+# overflow is therefore allowed here, after ten rounds, and the detailed
+# router, which works on the real tracks, must end with no violation.
+global_route -congestion_report_file $reports/5_1_grt_overflow.rpt -allow_congestion \
+    -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
 
-# ======================================================================
-# Repair on global-route parasitics
-# ======================================================================
-
-unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 100
-read_constraints $::env(TOP_FUNC_SDC)
-repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
-
-global_route -start_incremental
-claim_new_cells
-detailed_placement -max_displacement {60 60}
-global_connect
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_overflow_repaired.rpt
-estimate_parasitics -global_routing
-report_stage "repair after global route"
+# No repair runs on global-route parasitics: repair_design had not ended
+# its first pass over 40,138 nets after ten minutes (top run 6). Timing is
+# mended by the ECO stage on the routed database.
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.rpt
