@@ -68,7 +68,7 @@ of which 256 s were Verilator's build (three jobs) and 8 s the shift.
 
 The failing case cut one link of chain 19 in a copy of the earlier top's
 netlist, with the scan input of ``u_seq/bank_address[0]`` tied low
-(``tests/cases/scan_cut_link.py``, then ``--top-netlist`` on the copy)::
+(``tests/cases/checks/scan_cut_link.py``, then ``--top-netlist`` on the copy)::
 
        19  top core_clk         none  -            0  u_front/second[2]$_DFF_P_   FAIL
     FAIL chain 19: no marker within 3000 cycles
@@ -170,19 +170,19 @@ synthesized cells, so both stand as misses in ``signoff/pending``.
 Each target was also shown failing on a bad input:
 
 * channels: a copy of the placed top with ``u_tile_3`` moved 9 um east
-  (``tests/cases/targets_wide_channel.tcl``)::
+  (``tests/cases/checks/targets_wide_channel.tcl``)::
 
       MISS tile_channel_width  13.3 um (at most 12.0)  widest: north u_tile_2-u_tile_3
 
 * SLVT: copies of the tile at CTS and the placed top with every cell
-  swapped to SLVT (``tests/cases/targets_all_slvt.tcl``)::
+  swapped to SLVT (``tests/cases/checks/targets_all_slvt.tcl``)::
 
       MISS tile_slvt_share    100.0 %  (at most 35.0)  40069 of 40069 cells
       MISS total_slvt_share   100.0 %  (at most 35.0)  354166 of 354166 cells, with 8 tile copies
 
 * utilization: the tile at CTS and the placed top above, which are real
   databases.
-* static drop: the hand-written reports in ``tests/cases`` (not sign-off
+* static drop: the hand-written reports in ``tests/cases/checks`` (not sign-off
   results) pass at 0.38% and 1.92% on VDD and miss at 0.38% and 2.11%::
 
       VDD         0.38    2.11    2.49  at most 2.4  MISS

@@ -401,7 +401,7 @@ def test_band_entry_packing():
 def test_cases_reproducible(tmp_path):
     subprocess.run([sys.executable, os.path.join(REPO, "model", "gen_cases.py"), str(tmp_path)],
                    check=True, capture_output=True)
-    expected = sorted(name for name in os.listdir(CASES))
+    expected = sorted(name for name in os.listdir(CASES) if name.endswith(".hex"))
     assert sorted(os.listdir(tmp_path)) == expected
     match, mismatch, errors = filecmp.cmpfiles(CASES, tmp_path, expected, shallow=False)
     assert mismatch == [] and errors == []
@@ -410,6 +410,8 @@ def test_cases_reproducible(tmp_path):
 def test_case_files_format():
     widths = {"regs": 12, "mos": 13, "band": 54, "status": 8}
     for name in os.listdir(CASES):
+        if not name.endswith(".hex"):
+            continue
         kind = name.split(".")[1]
         with open(os.path.join(CASES, name)) as handle:
             lines = handle.read().splitlines()

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # targets_all_slvt.tcl    Level copy with every cell in SLVT
 # ----------------------------------------------------------------------
-# Usage: CASE_DB=IN.odb CASE_OUT=OUT.odb openroad -exit tests/cases/targets_all_slvt.tcl
+# Usage: CASE_DB=IN.odb CASE_OUT=OUT.odb openroad -exit tests/cases/checks/targets_all_slvt.tcl
 
 read_db $::env(CASE_DB)
 set db [ord::get_db]
