@@ -64,6 +64,26 @@ area without taps. Records are in the files named.
      - not run
      - 4,905 um2
      - tile_04_taller_outline.rst
+   * - tile 5
+     - 0e40247
+     - routed, GDS, views, sign-off
+     - -11.1 ps (extracted)
+     - -12.8 ps, 3 endpoints
+     - -2.8 ps (extracted)
+     - 0
+     - 0
+     - 5,178 um2
+     - tile_05_routed.rst
+   * - tile 5 ECO
+     - 0e40247
+     - ECO, GDS, views, sign-off
+     - +8.5 ps (extracted)
+     - 0
+     - +7.2 ps (extracted)
+     - 0
+     - 0
+     - 5,178 um2
+     - tile_05_routed.rst
    * - top 1
      - first top synthesis
      - global route

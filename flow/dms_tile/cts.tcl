@@ -25,7 +25,7 @@ optimize_mirroring
 global_connect
 check_placement -verbose
 
-# The port delays of this session were read with ideal clocks. OpenSTA
-# keeps them beside the ones that the SDC gives once the tree is built,
-# so repair runs in a session of its own.
+# The port delays of this session count from the ideal clock. Repair
+# reads the SDC afresh in a session of its own, once the tree's
+# parasitics are in.
 write_db $tile_dir/4_1_cts.odb

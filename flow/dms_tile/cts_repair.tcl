@@ -12,9 +12,8 @@ set_wire_rc -clock -layer M5
 # Propagated clocks
 # ======================================================================
 
-# The SDC is read once, after the parasitics: it picks the register
-# nearest the mean clock arrival as the ports' reference, and a second
-# reading would leave two delays on each port.
+# The SDC is read once, after the parasitics, because it picks the
+# register nearest the mean clock arrival as the ports' reference.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(TILE_FUNC_SDC)
