@@ -723,6 +723,7 @@ module tb_gorai_dms;
     logic [213:0] band_wait_beat = '0;
     bit           core_rst_prev = 1'b0;
     bit           core_rst_seen = 1'b1;
+    bit           core_reset_applied = 1'b0;
 
     task automatic compare_band_beat();
         logic [215:0] expected;
@@ -819,8 +820,13 @@ module tb_gorai_dms;
         if (core_rst_n && core_rst_seen && reset_edge < BAND_OPEN_EDGE)
             assert (!band_valid) else $error("band_valid high at edge %0d after the core reset rise", reset_edge);
 
+        // Outputs before the first core reset come from an unknown state
+        // and are not judged.
+        if (!core_rst_n)
+            core_reset_applied = 1'b1;
+
         // Held beat
-        if (band_wait_taken && core_rst_n && core_rst_prev)
+        if (band_wait_taken && core_rst_n && core_rst_prev && core_reset_applied)
             assert (band_valid && {band_row, band_col, band_data} === band_wait_beat)
             else $error("band beat row %0d col %0d withdrawn or changed before it was taken",
                         band_wait_beat[213:203], band_wait_beat[202:192]);
@@ -834,7 +840,7 @@ module tb_gorai_dms;
                 band_mem[band_index] = {2'b00, band_row, band_col, band_data};
             band_index++;
             band_last_cycle = next_edge;
-        end else if (band_valid && band_ready) begin
+        end else if (band_valid && band_ready && core_rst_n && core_reset_applied) begin
             if (!band_expect_on)
                 fail($sformatf("unexpected band beat row %0d col %0d", band_row, band_col));
             else if (band_index >= band_count)
