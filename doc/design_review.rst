@@ -162,5 +162,7 @@ Each is entered with the state of the design.
        positions of the worst-aligned copy, and the M8 pitch is derived
        from the tile's 0.4% with the M5 drop included
        (specification 7).
-     - Tile ``signoff`` ir with those sources (not built yet: the first
-       routed run).
+     - Tile ``signoff`` ir with the sources of
+       ``signoff/dms_tile_ir.toml`` (north-row copy, written by
+       ``scripts/tile_ir_sources.py``): 0.290% against the tile's 0.4%
+       (tile run 5).

@@ -73,3 +73,15 @@ name = "fakeram_256x128"
 # signoff/dms_tile_ir.toml (make tile-ir-sources).
 [power]
 workload = "test=workload"
+
+# ======================================================================
+# Bench at the tile's own ports
+# ======================================================================
+
+# Drives the tile's ports with its own reference network and checks
+# res_data every cycle, which reaches tile mutants that the top's
+# sequencer never exercises (layer-0 slots, slots during a reset).
+[[extra_bench]]
+top      = "tb_dms_tile"
+files    = ["tb/tb_dms_tile.sv"]
+plusargs = ["+seed=1"]
