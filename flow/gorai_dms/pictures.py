@@ -142,10 +142,10 @@ def congestion_picture(layout, gcells, layer, out):
 
 
 def main(argv):
-    if len(argv) != 2:
+    if len(argv) not in (2, 3):
         sys.exit("usage: pictures.py REPORTS_DIR")
     reports = pathlib.Path(argv[1])
-    stage = sys.argv[2] if len(sys.argv) > 2 else "4_groute"
+    stage = argv[2] if len(argv) > 2 else "4_groute"
     layout = read_layout(reports / f"{stage}_layout.csv")
     gcells = list(csv.DictReader(open(reports / f"{stage}_gcells.csv")))
     placement_picture(layout, reports / f"{stage}_placement.png")
