@@ -25,6 +25,9 @@ SS corner (0.63 V, 100 C). ``cfg_clk`` runs at 100 MHz and is asynchronous to
 The design throughput is one pixel every 4 core cycles (264 Mpixel/s), which
 carries a 2048 x 2048 frame at 60 frames per second with blanking.
 
+The RTL is frozen at commit 0e40247. A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
+
 2 Function
 ==========
 

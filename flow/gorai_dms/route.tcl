@@ -13,6 +13,6 @@ file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/logs/5_2_route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -or_seed 1 -verbose 1
+    -droute_end_iter 64 -or_seed 1 -verbose 1
 
 write_db $build/5_2_route.odb
