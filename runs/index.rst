@@ -114,6 +114,36 @@ area without taps. Records are in the files named.
      - not run
      - 4,852 um2
      - top_03_passthru_fence.rst
+   * - top 4
+     - 0e40247
+     - global route of the placed top (5 rounds, overflow allowed)
+     - +11.4 ps
+     - 0
+     - -7.3 ps
+     - M6 23,795; busiest cut 104% / 98%
+     - not run
+     - 5,023 um2
+     - top_04_real_tile_congestion.rst
+   * - top 5
+     - 0e40247
+     - clock tree and repair (five trees)
+     - -5.8 ps
+     - -15.1 ps
+     - +5.6 ps (SS), -0.3 ps (FF)
+     - not routed
+     - not run
+     - 5,527 um2
+     - top_05_clock_tree.rst
+   * - top 6
+     - 0e40247
+     - global route (10 rounds, overflow allowed)
+     - -155.9 ps
+     - -11.6 ns
+     - -243.9 ps (FF)
+     - M6 9,257; busiest cut 105% / 99%
+     - not run
+     - 5,527 um2
+     - top_06_global_route.rst
    * - function 1
      - d04549c
      - bench, coverage, mutants
