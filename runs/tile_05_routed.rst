@@ -171,3 +171,25 @@ acted, so the cause lies before layout and is listed in
 after the ECO. Hold at FF keeps 7.2 ps for the 4 to 6 ps that flat
 timing loses inside a block, which flat timing of the top has not yet
 confirmed.
+
+6 Whole run with the corrected bench
+====================================
+
+The gate simulations failed on band beats before the first reset because
+the bench judged outputs from an unknown start state. The bench now
+judges band beats only after the core reset has been asserted once, and
+the tile's configuration runs the tile's own bench (``tb/tb_dms_tile.sv``)
+as an extra bench. ``signoff run signoff/dms_tile.toml -j 4 --record``
+(out ``build/signoff/dms_tile``, where the top's ``levels`` check reads
+it) then ended::
+
+    PASS  gatesim      18 of 18 items passed, 1281 s
+    PASS  mutants      2 of 2 items passed, 1529 s
+    SIGNOFF PASS dms_tile: 26 passed; not applicable: frozen, macros, antenna,
+        rebuilt, levels, goals, faults, record
+
+Mutants: 29 of 30 caught in the main draw and 20 of 20 in the control
+draw (93.3% and 90.0% by the top's bench alone). The survivor is 12, bit
+4 of the positive clip constant, which no input can show
+(``runs/function_02_survivors_coverage_xprop.rst``). Setup +8.5 ps at SS,
+hold +7.2 ps at FF, power 4.53 mW, static drop 0.290%, as in section 4.
