@@ -28,10 +28,8 @@ reason from a report, a review or a failing test, written in its commit.
 
 ## Status
 
-The design is not signed off. The tile is routed to GDS, and its whole
-sign-off run (tile run 5) passes every timing, layout and deck check;
-its one open item was a bench fault in the gate simulations, fixed since
-and not yet confirmed by a whole run. The top is placed, its clock tree
+The design is not signed off. The tile is routed to GDS and signed off:
+its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6). The top is placed, its clock tree
 is built and repaired, and it is globally routed with overflow on M6
 over the tiles; its detailed routing, GDS and whole sign-off run are not
 finished. Every open item stands in `signoff/pending` with its figure.
@@ -43,7 +41,7 @@ The following table gives the targets against the measured figures.
 | cycles per pixel, peak workload | at most 4.0 | 3.9949 | function run 1 and 2 |
 | longest `mos_ready` stall, workload | 3,072 cycles | 2,926 cycles | function run 1 |
 | line and branch coverage | 90% | 100% and 100% at both levels | function run 2 |
-| mutants caught | 26 of 30, 14 of 20 | tile 28 and 18, top 27 and 19 | function run 2 |
+| mutants caught | 26 of 30, 14 of 20 | tile 29 and 20 (with its own bench), top 27 and 19 | tile run 5, function run 2 |
 | four-state run, control outputs known after reset | no X | pass | function run 2 |
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
@@ -51,7 +49,7 @@ The following table gives the targets against the measured figures.
 | top fenced-region utilization | 54% | hub 53.7%, stage-1 strip 52.1%, collector comb 52.5% at the floorplan | top run 4 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1 | top run 2 |
 | channels between tiles | 12 um at most | 4.1 um, spine 10.2 um | checks run 1 |
-| tile setup and hold, sign-off | 0 | +8.5 ps at SS, +7.2 ps hold at FF | tile run 5 |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF | tile run 5 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -5.8 ps at SS (TNS -15.1 ps), hold -0.3 ps at FF | top run 5 |
 | top setup and hold at global route | 0 | -155.9 ps at SS, hold -243.9 ps at FF | top run 6 |
