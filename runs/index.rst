@@ -136,7 +136,7 @@ area without taps. Records are in the files named.
      - top_05_clock_tree.rst
    * - top 6
      - 0e40247
-     - global route (10 rounds, overflow allowed)
+     - global route (10 rounds, overflow allowed); detailed route stopped in its first optimization pass (26,484 violations)
      - -155.9 ps
      - -11.6 ns
      - -243.9 ps (FF)

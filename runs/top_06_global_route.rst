@@ -54,3 +54,21 @@ runs without repair, and timing is left to the routed database.
 
 Not done: a non-default rule or routing priority for the clock trunk,
 and a repair of the global-route timing. Both are the next work.
+
+Detailed route
+==============
+
+``flow/gorai_dms/route.tcl`` (``detailed_route``, 10 threads) started on
+this global route. Its first pass ended with 31,669 violations after 19
+minutes (2 h 54 min of CPU, 19.4 GB peak), and its first optimization
+pass was at 26,484 at 30%::
+
+    [INFO DRT-0199]   Number of violations = 31669.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 30% with 26484 violations.
+
+The run was still in its first optimization pass when this record was
+written, and it was stopped with the session, so the top has no routed
+database, GDS or whole sign-off run. The congestion over the north row's
+east end and the clock trunk's routing are the next work, ahead of any
+further detailed route.

@@ -31,8 +31,9 @@ reason from a report, a review or a failing test, written in its commit.
 The design is not signed off. The tile is routed to GDS and signed off:
 its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6). The top is placed, its clock tree
 is built and repaired, and it is globally routed with overflow on M6
-over the tiles; its detailed routing, GDS and whole sign-off run are not
-finished. Every open item stands in `signoff/pending` with its figure.
+over the tiles. Its detailed route was stopped in its first optimization
+pass with 26,484 violations (top run 6), so the top has no GDS and no
+whole sign-off run. Every open item stands in `signoff/pending` with its figure.
 
 The following table gives the targets against the measured figures.
 
@@ -89,8 +90,8 @@ check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
 an empty HOME passed in 1,012 s.
 
-`make signoff` has not yet been run from a clean checkout: the top's
-detailed routing had not finished when this was written. The own checks
+`make signoff` has not yet been run from a clean checkout, since the top
+has no routed database yet. The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
 `check-targets`; `make xprop`; `make clock-report`) were run on the
 databases named in `runs/checks_01_scan_flat_targets.rst`.
