@@ -35,8 +35,8 @@ TOP_EARLY_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_LEF) \
 TOP_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
           TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL)
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-final top-gds top-views \
-        top-place-check
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-eco top-final top-gds \
+        top-views top-place-check
 
 top-synth:     $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -45,6 +45,7 @@ top-groute:    $(TOP_DIR)/4_groute.odb
 top-cts:       $(TOP_DIR)/4_cts.odb
 top-grt:       $(TOP_DIR)/5_1_grt.odb
 top-route:     $(TOP_DIR)/5_2_route.odb
+top-eco:       $(TOP_DIR)/5_3_eco.odb
 top-final:     $(TOP_DIR)/6_final.odb
 top-gds:       $(TOP_DIR)/6_final.gds
 top-views:     $(TOP_DIR)/views/gorai_dms.lef
@@ -151,20 +152,45 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	    || (tail -30 $(TOP_LOGS)/5_1_grt.log; exit 1)
 	python3 flow/gorai_dms/pictures.py $(TOP_REPORTS) 5_1_grt
 
+# Router passes: the first full run of the top was bounded to 8 passes
+# to reach sign-off in one session (top run 7).
+TOP_ROUTE_ITERATIONS ?= 64
+
 $(TOP_STAMPS)/route: $(TOP_DIR)/5_1_grt.odb FORCE
-	@flow/common/stamp.py $@ $(TOP_DIR)/5_1_grt.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/route.tcl
+	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_1_grt.odb \
+	    $(TOP_COMMON_INPUTS) flow/gorai_dms/route.tcl
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
-	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1 \
+	$(TOP_ENV) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(OPENROAD) flow/gorai_dms/route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route.log; exit 1)
+
+# ======================================================================
+# Timing ECO on the routed database
+# ======================================================================
+
+# Extraction runs in a session of its own, since it rewrites the
+# router's patches in the loaded database.
+$(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
+	@flow/common/stamp.py $@ $(TOP_DIR)/5_2_route.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl \
+	    flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
+	@mkdir -p $(TOP_DIR)/eco
+	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_2_route TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/before.spef \
+	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_2_route_extract.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/5_2_route_extract.log; exit 1)
+	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/5_3_eco.log; exit 1)
+	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_3_eco TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/after.spef \
+	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_3_eco_extract.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/5_3_eco_extract.log; exit 1)
 
 # ======================================================================
 # Fill, final database and GDS
 # ======================================================================
 
-# The final stage starts from the routed database, or from the ECO's
-# where one stands (TOP_FINAL_SOURCE).
-TOP_FINAL_SOURCE ?= 5_2_route
+# The final stage starts from the ECO's database.
+TOP_FINAL_SOURCE ?= 5_3_eco
 
 $(TOP_STAMPS)/final: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
 	@flow/common/stamp.py $@ $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_COMMON_INPUTS) flow/gorai_dms/final.tcl

@@ -33,26 +33,41 @@ proc report_stage {title} {
 
 # M8 and M9 carry the supply only.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# M6 and M7 run over the tiles, where no cell pin needs access, so they
-# keep nearly all their tracks; the lower layers keep the stock margin.
+# The global router halves the capacity of M6 over every tile. It takes
+# M6 for a transition layer, because VIA67's M6 landing (54 nm along the
+# track) exceeds 0.8 of the 64 nm pitch, and reserves half of a
+# transition layer above any macro obstruction on the layer below (the
+# tiles' M5). No via lands there but at the tiles' edge pins, and the
+# detailed router works on the real tracks, so M6 and M7 keep every track
+# here and the lower layers the stock margin. The halving still leaves
+# overflow at the busiest cuts, which is allowed. Three rounds keep the
+# clock trunks short; ten rounds sent them round the counted overflow on
+# M6 and took hold at FF from -34 ps to -114 ps (top run 7).
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.05
+set_global_routing_layer_adjustment M6-M7 0.0
 
 pin_access
-# The global router counts M6 over the tiles at about 60% of its tracks
-# (resources of 1.72M on M6 against 2.76M on M7 at the same pitch, with
-# or without the power grid; top run 5), and reports overflow where the
-# nets at the busiest cut fill about half of the real tracks. Its
-# overflow is therefore allowed here, after ten rounds, and the detailed
-# router, which works on the real tracks, must end with no violation.
 global_route -congestion_report_file $reports/5_1_grt_overflow.rpt -allow_congestion \
-    -congestion_iterations 10 -verbose
+    -congestion_iterations 3 -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
 
-# No repair runs on global-route parasitics: repair_design had not ended
-# its first pass over 40,138 nets after ten minutes (top run 6). Timing is
-# mended by the ECO stage on the routed database.
+# ======================================================================
+# Repair on global-route parasitics
+# ======================================================================
+
+# Setup first, then hold with a margin at both corners, so that the
+# detailed route starts from a repaired netlist.
+repair_timing -setup -setup_margin 5 -max_iterations 100 -repair_tns 0
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+claim_new_cells
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/5_1_grt_repair_overflow.rpt
+estimate_parasitics -global_routing
+report_stage "repair at global route"
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.rpt

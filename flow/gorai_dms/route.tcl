@@ -11,8 +11,9 @@ read_constraints $::env(TOP_FUNC_SDC)
 set reports $build/reports
 file mkdir $reports
 
+# The number of router passes is a setting of the stage (TOP_ROUTE_ITERATIONS).
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/logs/5_2_route_maze.log \
-    -droute_end_iter 64 -or_seed 1 -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 2 \
+    -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
 
 write_db $build/5_2_route.odb

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------
+# eco.tcl    Timing ECO on the routed top
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/5_2_route.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+set eco_dir $build/eco
+file mkdir $eco_dir
+source [file dirname [info script]]/fences.tcl
+
+# ======================================================================
+# Extracted timing
+# ======================================================================
+
+# The routed database was extracted in a session of its own
+# (extract.tcl). Each corner reads the SPEF on its own, as sign-off does.
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/before.spef
+}
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "FIGURE eco_%s_setup_%s_ps %.1f" $label $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+        puts [format "FIGURE eco_%s_setup_tns_%s_ps %.1f" $label $corner \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+        puts [format "FIGURE eco_%s_hold_%s_ps %.1f" $label $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+set ::clock_tree_built 1
+read_constraints $::env(TOP_FUNC_SDC)
+set_top_wire_rc
+report_slack before
+
+# ======================================================================
+# Edits
+# ======================================================================
+
+# Every cell's master, place and pin nets before the edits, to find what
+# changed
+proc snapshot {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+    }
+    return $state
+}
+set before [snapshot]
+
+global_route -start_incremental
+
+# Setup: sizing and threshold swaps on the worst paths, no new buffers
+repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+
+# Hold: a BUFx2 (about 15 ps at FF, 40 ps at SS) in front of every
+# endpoint that has less than the margin at either corner and enough
+# setup slack at SS to pay for it. The endpoints are listed before the
+# first edit, which invalidates the timer's paths.
+set hold_margin  6.0
+set buffer_delay {fast 15.0 slow 40.0}
+set hold_buffers 0
+set misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach miss $misses {
+    lassign $miss name slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $buffer_delay fast]))}]
+    set setup [get_property $pin slack_max]
+    if {$setup < $count * [dict get $buffer_delay slow] + 10.0} {
+        puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $name $setup]
+        continue
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        incr hold_buffers
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+            -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    }
+}
+puts "FIGURE eco_hold_buffers $hold_buffers"
+
+# The legalizer moves only cells that overlap, the new and resized ones
+# and their neighbours. Locking the rest left no room in the full fences
+# (DPL-0017 on a trial ECO).
+claim_new_cells
+detailed_placement
+global_connect
+
+# ======================================================================
+# Routing of the touched nets
+# ======================================================================
+
+# Every net on a cell that was added, moved or resized loses its wires
+# and is routed again along new guides; the rest keep theirs.
+set after [snapshot]
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "FIGURE eco_rerouted_nets [dict size $touched]"
+
+global_route -end_incremental -verbose -congestion_report_file $eco_dir/congestion.rpt
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 32 -or_seed 1 -verbose 1
+check_placement -verbose
+check_antennas -report_file $build/reports/5_3_eco_antenna.rpt
+
+write_db $build/5_3_eco.odb
