@@ -28,3 +28,20 @@ clock-report:
 	    $(TILE_ENV) $(OPENROAD) scripts/clock_report.tcl | grep -E 'FIGURE|MACRO|FAIL' || exit 1;)
 	set -o pipefail; $(foreach corner,slow fast,CLOCK_LEVEL=gorai_dms CLOCK_DB=$(TOP_DIR)/6_final.odb CLOCK_CORNER=$(corner) \
 	    $(TOP_ENV) $(OPENROAD) scripts/clock_report.tcl | grep -E 'FIGURE|MACRO|FAIL' || exit 1;)
+
+# ======================================================================
+# Pictures
+# ======================================================================
+
+# Routed layouts from the GDS, and the static drop of each rail from the
+# sign-off's ir reports (limits: tile 0.4%, top 2.0% of 0.7 V).
+.PHONY: pictures
+pictures:
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(TILE_DIR)/6_final.gds \
+	    -rd out=doc/images/dms_tile_routed.png -rd width=300
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(TOP_DIR)/6_final.gds \
+	    -rd out=doc/images/gorai_dms_routed.png -rd width=1200
+	$(foreach rail,VDD VSS,python3 scripts/ir_map.py build/signoff/dms_tile/ir/$(rail).voltage.csv 0.7 0.4 \
+	    doc/images/dms_tile_ir_$(rail).png 1.0 &&) true
+	$(foreach rail,VDD VSS,python3 scripts/ir_map.py build/signoff/gorai_dms/ir/$(rail).voltage.csv 0.7 2.0 \
+	    doc/images/gorai_dms_ir_$(rail).png 2.0 &&) true
