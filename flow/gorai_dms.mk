@@ -171,15 +171,16 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 # Extraction runs in a session of its own, since it rewrites the
 # router's patches in the loaded database.
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
-	@flow/common/stamp.py $@ $(TOP_DIR)/5_2_route.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl \
-	    flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl
+	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_2_route.odb \
+	    $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	@mkdir -p $(TOP_DIR)/eco
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_2_route TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/before.spef \
 	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_2_route_extract.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route_extract.log; exit 1)
-	$(TOP_ENV) $(OPENROAD) flow/gorai_dms/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1 \
+	$(TOP_ENV) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(OPENROAD) flow/gorai_dms/eco.tcl \
+	    > $(TOP_LOGS)/5_3_eco.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_3_eco.log; exit 1)
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_3_eco TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/after.spef \
 	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_3_eco_extract.log 2>&1 \

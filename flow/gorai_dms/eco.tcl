@@ -58,9 +58,9 @@ set before [snapshot]
 
 global_route -start_incremental
 
-# Setup: sizing and threshold swaps on the worst paths, no new buffers
+# Setup: threshold swaps and upsizing on the worst paths, no new buffers
 repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap
+    -skip_buffer_removal -skip_pin_swap -skip_size_down
 
 # Hold: a BUFx2 (about 15 ps at FF, 40 ps at SS) in front of every
 # endpoint that has less than the margin at either corner and enough
@@ -104,12 +104,26 @@ global_connect
 # ======================================================================
 
 # Every net on a cell that was added, moved or resized loses its wires
-# and is routed again along new guides; the rest keep theirs.
+# and is routed again along new guides; the rest keep theirs. A swap
+# between threshold flavours keeps the layout of the cell, so it touches
+# no net.
+proc footprint {state} {
+    lassign $state master x y nets
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return [list $base $x $y $nets]
+}
 set after [snapshot]
 set touched {}
+set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [dict get $after $name]} continue
+        if {[footprint [dict get $before $name]] eq [footprint [dict get $after $name]]} {
+            incr swapped
+            continue
+        }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -120,10 +134,14 @@ foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+puts "FIGURE eco_threshold_swaps $swapped"
 puts "FIGURE eco_rerouted_nets [dict size $touched]"
 
 global_route -end_incremental -verbose -congestion_report_file $eco_dir/congestion.rpt
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 32 -or_seed 1 -verbose 1
+if {[dict size $touched]} {
+    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+        -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+}
 check_placement -verbose
 check_antennas -report_file $build/reports/5_3_eco_antenna.rpt
 
