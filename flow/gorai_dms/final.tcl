@@ -12,9 +12,15 @@ read_constraints $::env(TOP_FUNC_SDC)
 # Fill
 # ======================================================================
 
-# Decap first, where the rows have room, then plain fill.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decap first, largest to smallest, then plain fill. Every flavour is
+# offered, because a gap takes a filler of its neighbours' implant.
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $build/6_1_fill.odb
