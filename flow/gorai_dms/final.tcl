@@ -8,6 +8,18 @@ read_db $build/$::env(TOP_FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_constraints $::env(TOP_FUNC_SDC)
 
+# A net that keeps the name of a port it no longer reaches (the tiles'
+# scan outputs, once the port buffers took the ports) would be the port
+# itself in the written netlist, with two drivers.
+set renamed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [[ord::get_db_block] findNet [$bterm getName]]
+    if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+    $net rename [string map {[ _ ] {}} [$bterm getName]]_internal
+    incr renamed
+}
+puts "renamed $renamed nets that carried a port's name"
+
 # ======================================================================
 # Fill
 # ======================================================================
