@@ -82,3 +82,11 @@ reason = "scan flip-flops are swapped in and stitched after placement"
 # The bench's sustained full-rate run (test=workload) gives the activity.
 # The bump feed points stand in signoff/gorai_dms_bumps.toml, written from
 # the floorplan by make top-bumps.
+# The bench loads weights over a fast cfg_clk to save time, and the
+# workload run loads them at the SDC's period (load_ns) instead, since
+# no clock may run faster than it is signed off. Power counts the
+# sustained full-rate stretch that the bench marks.
+[power]
+workload = "test=workload +load_ns=10"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
