@@ -144,6 +144,16 @@ area without taps. Records are in the files named.
      - not run
      - 5,527 um2
      - top_06_global_route.rst
+   * - top 7
+     - 0e40247
+     - global route (3 rounds) and repair, detailed route (9 passes), fill, GDS, views, whole sign-off run
+     - -94.4 ps
+     - -6.27 ns
+     - -15.8 ps (FF)
+     - router count 5,307 (M6 5,106); busiest cut 98% / 91%
+     - 6,336 router violations
+     - not read
+     - top_07_routing.rst
    * - function 1
      - d04549c
      - bench, coverage, mutants

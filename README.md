@@ -10,12 +10,14 @@ window builder, the phase sequencer, the output collector, the register
 port and a two-cycle pass-through of the ISP's 256-bit bus.
 
 <img src="doc/images/dms_tile_routed.png" width="120" alt="routed dms_tile">
-<img src="doc/images/gorai_dms_placed.png" width="300" alt="placed gorai_dms">
+<img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
-The pictures show the routed tile of tile run 5 and the placed top of top
-run 5 (hub logic and SRAM pair columns in the west, two rows of four
-tiles, the collector comb in the east column). `doc/images/gorai_dms_congestion_M6.png`
-is the top's M6 map at global route (top run 6).
+The pictures show M1 to M7 of the routed tile (tile run 5) and of the
+routed top (top run 7: hub logic and SRAM pair columns in the west, two
+rows of four tiles, the collector comb in the east column), drawn from
+their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
+`_VSS.png` map the tile's static drop per rail (tile run 5);
+`doc/images/gorai_dms_placed.png` is the placed top of top run 5.
 
 The specification is `doc/specification.rst`, the ports, registers and
 port timing are in `doc/interface.rst`, and the review of the plan is in
@@ -29,11 +31,13 @@ reason from a report, a review or a failing test, written in its commit.
 ## Status
 
 The design is not signed off. The tile is routed to GDS and signed off:
-its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6). The top is placed, its clock tree
-is built and repaired, and it is globally routed with overflow on M6
-over the tiles. Its detailed route was stopped in its first optimization
-pass with 26,484 violations (top run 6), so the top has no GDS and no
-whole sign-off run. Every open item stands in `signoff/pending` with its figure.
+its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6). The top
+is routed to GDS with hand-off views, but its router stopped after 9
+passes with 6,336 violations, all in the collector column, and its first
+whole sign-off run (top run 7) fails routing, LVS, timing, clocks,
+electrical and grid checks. Power and IR could not be judged in that
+run and were run again on their own. Every open item stands in
+`signoff/pending` with its figure.
 
 The following table gives the targets against the measured figures.
 
@@ -53,10 +57,13 @@ The following table gives the targets against the measured figures.
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF | tile run 5 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -5.8 ps at SS (TNS -15.1 ps), hold -0.3 ps at FF | top run 5 |
-| top setup and hold at global route | 0 | -155.9 ps at SS, hold -243.9 ps at FF | top run 6 |
+| top setup and hold at global route | 0 | -26.8 ps at SS, hold -4.9 ps at FF after repair | top run 7 |
+| top setup and hold, routed (sign-off) | 0 | -94.4 ps at SS (192 endpoints), hold -15.8 ps at FF (67 endpoints) | top run 7 |
+| top router violations | 0 | 6,336, all in the collector column | top run 7 |
+| top clock insertion and skew, core_clk, SS | balanced against the tiles | 740 to 1,092 ps at the registers, 250 ps apart (`make clock-report`) | top run 7 |
 | SLVT share | 35% at most | tile 0.2%, placed top 17.1% | checks run 1 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 4 x 1,403 and 86; all 21 shift intact | checks run 1 |
-| busiest M6 cut over the tiles | under 100% | 105% north, 99% south (placed, 5 rounds) | top run 4 |
+| busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
 | static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.290%; top not run | tile run 5 |
 
 The utilization targets are read as the floorplan's density; the routed
@@ -90,8 +97,11 @@ check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
 an empty HOME passed in 1,012 s.
 
-`make signoff` has not yet been run from a clean checkout, since the top
-has no routed database yet. The own checks
+`make signoff` has not yet been run from a clean checkout. The top's
+first routed database was built stage by stage in top run 7, with the
+router bounded to 9 passes (`TOP_ROUTE_ITERATIONS=8`) and the final stage
+taken from the routed database (`TOP_FINAL_SOURCE=5_2_route`), without
+the ECO stage. The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
 `check-targets`; `make xprop`; `make clock-report`) were run on the
 databases named in `runs/checks_01_scan_flat_targets.rst`.
