@@ -16,3 +16,20 @@ dms_tile,setup_slack_ns,0.008452
 dms_tile,synth_cells,38089
 dms_tile,timed_endpoints,11892
 dms_tile,wire_length_um,146406
+gorai_dms,bench_cycles,85492
+gorai_dms,bench_cycles_per_pixel,3.9949
+gorai_dms,bench_mos_stall_cycles,2926
+gorai_dms,bench_workload_end_ns,80674.2
+gorai_dms,bench_workload_start_ns,65182.2
+gorai_dms,cell_area_um2,5583.73
+gorai_dms,core_area_um2,106034
+gorai_dms,die_area_um2,106034
+gorai_dms,excepted_endpoints,340
+gorai_dms,exceptions,14
+gorai_dms,hold_slack_ns,-0.016862
+gorai_dms,max_delays_ns,33.6168
+gorai_dms,period_ns,0.9469
+gorai_dms,setup_slack_ns,-0.094361
+gorai_dms,synth_cells,25843
+gorai_dms,timed_endpoints,30808
+gorai_dms,wire_length_um,1.03027e+06

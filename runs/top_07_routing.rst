@@ -147,3 +147,71 @@ column 14.6 um wide whose comb stripes are 4.9 um tall. It needs a wider
 column (about twice), or the result registers moved over the tiles'
 east edges, before the router can finish. The pass-through inputs need
 their stage-1 registers nearer their pins.
+
+6. Whole sign-off run
+=====================
+
+``signoff run signoff/gorai_dms.toml -j 12 --record`` on the final
+database above (GDS of 139 MB, tile views of tile run 5), both modes and
+every corner, 27 minutes::
+
+    SIGNOFF FAIL gorai_dms (not signed off): 10 passed; failed: gatesim,
+    equiv, structure, crossings, placement, macros, antenna, corners,
+    parasitics, levels, record; open: rtl, grid, routing, power, ir, drc,
+    lvs, slack, clocks, electrical
+
+Every check that failed did so only because its row in
+``signoff/pending`` still stood from top run 6 with nothing left under it;
+those rows are removed. The open checks, with their figures, are:
+
+=============  ==============================================================
+check          result
+=============  ==============================================================
+slack          setup -94.4 ps at SS (192 endpoints, -6.27 ns), pt_in_data to
+               stage 1; hold -16.9 ps at SS, -15.8 ps at FF (67 endpoints)
+clocks         core_clk port skew 102.5 ps at SS against 47.3 ps; clock slew
+               66.3 ps at TT against 60 ps on 22 pins
+electrical     443 pins over the 320 ps slew limit at SS (collector); three
+               input ports without a buffer (cfg_req, mos_sof, mos_valid)
+routing        35 of 39 rule items, all at the collector column
+drc            13 of 16 rule items on 215 of 1,073 windows; M6.W.2 266 shapes
+               at x = 351 um, the rest at the collector column
+lvs            2,032 n-wells without a tap, 119 shorts, 1 open
+               (``scan_in_3_port_buffer/VSS`` at the die's south edge)
+grid           40 cells cut off from VSS
+rtl            1 register differs (``u_window.row_buffer[0]``), 432 unmatched
+               and 299 undecided against the RTL
+power, ir      not judged: the workload ran cfg_clk at 1 ns in its load phase
+=============  ==============================================================
+
+Gate simulation, equivalence with the synthesized netlist, crossings,
+structure, coverage, bench and mutants pass on the routed netlist.
+
+The workload now loads its weights at 10 ns and power counts the
+sustained stretch (410,510 to 426,002 ns). ``signoff run --only power,ir``
+(``--out build/signoff/gorai_dms_power``) then gave 152.42 mW, and a
+static drop on VDD of 3.083% (21.6 mV) against 2.0%, worst at the hub's
+west edge (``doc/images/gorai_dms_ir_VDD.png``: white none, yellow 1%,
+red 2%, dark red beyond). VSS was not analysed, because the cells cut
+off from it leave it in pieces, so it has no map.
+
+7. Own checks on the final top
+==============================
+
+``make check-scan-shift``: all 21 chains shift intact through the final
+top netlist with the routed tile (longest 1,427 flip-flops), SCAN SHIFT
+PASS. ``make clock-report``: core_clk reaches the top's 5,615 registers
+740 to 1,092 ps after its port at SS (484 to 781 ps at FF), cfg_clk its
+88 registers 333 to 408 ps. ``make check-flat-timing``, with the SPEF of
+both levels' views in place of the sign-off's (its parasitics folder
+keeps no SPEF of the top), SS::
+
+    figure                         tile        top       flat flat-level
+    setup_wns                       8.5      -95.0     -184.9      -89.9
+    hold_wns                       26.8      -16.9      -43.4      -26.5
+    setup_scan_into_tile              -       88.9      -30.5     -119.4
+    setup_data_out_of_tile            -      161.3       46.6     -114.7
+
+Flat timing is 90 ps worse in setup and 27 ps worse in hold than the top
+read through the tile's views: paths across the tile's edge see the real
+clock arrivals on both sides, which the views fold into one latency.
