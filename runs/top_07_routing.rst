@@ -212,6 +212,25 @@ keeps no SPEF of the top), SS::
     setup_scan_into_tile              -       88.9      -30.5     -119.4
     setup_data_out_of_tile            -      161.3       46.6     -114.7
 
-Flat timing is 90 ps worse in setup and 27 ps worse in hold than the top
-read through the tile's views: paths across the tile's edge see the real
-clock arrivals on both sides, which the views fold into one latency.
+and FF::
+
+    figure                         tile        top       flat flat-level
+    hold_wns                        7.2      -15.8      -97.8      -82.0
+    hold_tns                        0.0     -220.6    -9364.8    -9144.2
+    hold_data_into_tile               -      -14.4      -97.8      -83.4
+    hold_inside_tile                7.2          -        1.8       -5.4
+
+Flat timing is 90 ps worse in setup at SS and 82 ps worse in hold at FF
+than the top read through the tile's views, on the data paths into the
+tile: they see the real clock arrival at the tile's registers, which the
+view folds into one latency, against a top tree that arrives 740 to
+1,092 ps after its port. Hold inside the tile lost 5.4 ps flat, within
+the 8 ps margin of the tile's ECO.
+
+``make check-targets`` on the final databases: tile utilization 61.2%
+against 58%; the top's fences at 64.2% (hub), 83.1% (pass-through stage 1)
+and 59.7% (collector) against 54%; widest plain channel 10.2 um (the
+spine) within 12 um; SLVT 15.1% of the top's own cells and 1.8% of all.
+The step fails, as it must, on the IR sum: the whole run judged no rail
+and the power run has no VSS figure.
+

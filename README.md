@@ -51,9 +51,9 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed | checks run 1, tile run 5 |
-| top fenced-region utilization | 54% | hub 53.7%, stage-1 strip 52.1%, collector comb 52.5% at the floorplan | top run 4 |
+| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final: 64.2%, 83.1%, 59.7% | top runs 4 and 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1 | top run 2 |
-| channels between tiles | 12 um at most | 4.1 um, spine 10.2 um | checks run 1 |
+| channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF | tile run 5 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -5.8 ps at SS (TNS -15.1 ps), hold -0.3 ps at FF | top run 5 |
@@ -61,10 +61,12 @@ The following table gives the targets against the measured figures.
 | top setup and hold, routed (sign-off) | 0 | -94.4 ps at SS (192 endpoints), hold -15.8 ps at FF (67 endpoints) | top run 7 |
 | top router violations | 0 | 6,336, all in the collector column | top run 7 |
 | top clock insertion and skew, core_clk, SS | balanced against the tiles | 740 to 1,092 ps at the registers, 250 ps apart (`make clock-report`) | top run 7 |
-| SLVT share | 35% at most | tile 0.2%, placed top 17.1% | checks run 1 |
+| SLVT share | 35% at most | tile 0.2%, final top 15.1% of its own cells, 1.8% of all | top run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 4 x 1,403 and 86; all 21 shift intact | checks run 1 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.290%; top not run | tile run 5 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.290%; top VDD 3.083%, VSS not judged (rail in pieces) | tile run 5, top run 7 |
+| power, peak workload | none given | 152.42 mW (tiles at 4.53 mW each of it) | top run 7 |
+| flat timing across both levels | 0 | setup -184.9 ps at SS, hold -97.8 ps at FF | top run 7 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
