@@ -90,6 +90,7 @@ the specification's size section takes the synthesized figures.
     make tile-views              # tile to GDS and its views
     make top-gds top-views       # top to GDS and its views (needs the tile's views)
     make -k signoff              # both levels, sign-off and the own checks
+    make pictures                # routed layouts and IR maps into doc/images
 
 `make ci` runs the model tests, the tile through global placement (which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
