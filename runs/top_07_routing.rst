@@ -179,8 +179,8 @@ drc            13 of 16 rule items on 215 of 1,073 windows; M6.W.2 266 shapes
 lvs            2,032 n-wells without a tap, 119 shorts, 1 open
                (``scan_in_3_port_buffer/VSS`` at the die's south edge)
 grid           40 cells cut off from VSS
-rtl            1 register differs (``u_window.row_buffer[0]``), 432 unmatched
-               and 299 undecided against the RTL
+rtl            433 of 5,488 registers not shown equal to the RTL: 1 differs
+               (``u_window.row_buffer[0]``), 432 unmatched; 299 undecided
 power, ir      not judged: the workload ran cfg_clk at 1 ns in its load phase
 =============  ==============================================================
 
