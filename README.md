@@ -98,7 +98,7 @@ illegal macro or an unconnected supply), `signoff run --early` on the
 placed tile and on the synthesized top, the floorplan and scan-target
 check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
-an empty HOME passed in 1,012 s.
+an empty HOME passed in 1,144 s on the commits of top run 7.
 
 `make signoff` has not yet been run from a clean checkout. The top's
 first routed database was built stage by stage in top run 7, with the
