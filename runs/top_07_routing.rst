@@ -81,8 +81,8 @@ pins) and 302 um (``net6324``, 138.2 um).
   -286.9 ps at SS from an output inverter in the collector driving 63.8 fF.
 - A double-width, double-spacing rule on the 344 trunk nets of the clock,
   with ``-resistance_aware``: the router took the rule off three nets and
-  ran its rounds again each time; it had not ended after 40 minutes and
-  was stopped.
+  ran its ten rounds again each time; it had not ended when it was
+  stopped for the flow's run.
 - Guides of the clock nets routed alone, put in place of theirs after the
   whole route: the timing read from the guides came out worse (hold TNS
   at FF -25.2 ns against -17.2 ns with the router's own guides), so the
