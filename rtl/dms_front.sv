@@ -213,7 +213,7 @@ module dms_front (
     logic [8:0]  column;
     logic [10:0] row;
     logic [2:0]  line_buffer;
-    logic [8:0]  line_last_column;
+    logic [8:3]  line_last_column;
     logic [10:0] line_last_row;
     logic [11:0] line_black;
     logic [7:0]  line_gain;
@@ -233,7 +233,9 @@ module dms_front (
     logic        no_frame;
     logic        column_at_end;
 
-    assign column_at_end = column == line_last_column;
+    // A line is a whole number of 8-column groups, so the last column
+    // always ends in three ones and only bits 8:3 are held.
+    assign column_at_end = column == {line_last_column, 3'b111};
 
     always_comb begin
         pop         = 1'b0;
@@ -294,7 +296,7 @@ module dms_front (
     );
 
     always_ff @(posedge line_settings_clk) begin
-        line_last_column <= 9'({descriptor_line_entry[41:35], 3'b000} - 10'd1);
+        line_last_column <= 6'(descriptor_line_entry[41:35] - 7'd1);
         line_last_row    <= descriptor_line_entry[34:24];
         line_black       <= descriptor_line_entry[23:12];
         line_gain        <= descriptor_line_entry[11:4];

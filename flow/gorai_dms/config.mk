@@ -10,6 +10,12 @@ export VERILOG_FILES      = $(TOP_VERILOG_FILES)
 export SDC_FILE           = $(TOP_FUNC_SDC)
 export SYNTH_HDL_FRONTEND = slang
 
+# Register arrays are read as plain registers, so that every flip-flop
+# keeps a name of the RTL. As memories they would be widened into one
+# word (all five row_buffer entries under row_buffer[0]).
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
+export SYNTH_CANONICALIZE_TCL = $(dir $(DESIGN_CONFIG))synth_keep.tcl
+
 # ======================================================================
 # Macros
 # ======================================================================
