@@ -62,7 +62,7 @@ TOP_SYNTH_SETTINGS = "DONT_USE=$(TOP_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
 # `make signoff` builds the tile to its final views before the top.
 $(TOP_STAMPS)/synth: FORCE | $(if $(wildcard $(TILE_EARLY)/dms_tile.lef),,$(TILE_EARLY)/dms_tile.lef)
 	@flow/common/stamp.py $@ $(TOP_SYNTH_SETTINGS) -- $(TOP_RTL) $(TOP_FUNC_SDC) \
-	    flow/gorai_dms/config.mk flow/common/orfs_synth.sh rtl/dms_tile.sv
+	    flow/gorai_dms/config.mk flow/gorai_dms/synth_keep.tcl flow/common/orfs_synth.sh rtl/dms_tile.sv
 
 $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth
 	@mkdir -p $(TOP_LOGS)
@@ -152,16 +152,22 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	    || (tail -30 $(TOP_LOGS)/5_1_grt.log; exit 1)
 	python3 flow/gorai_dms/pictures.py $(TOP_REPORTS) 5_1_grt
 
-# Router passes: the first full run of the top was bounded to 8 passes
-# to reach sign-off in one session (top run 7).
-TOP_ROUTE_ITERATIONS ?= 64
+# Router passes. The router stops early once a pass leaves no violation.
+# The first full run of the top was bounded to 8 passes to reach sign-off
+# in one session (top run 7).
+TOP_ROUTE_ITERATIONS ?= 32
+
+# The detailed router's result depends on its thread count, which is
+# therefore fixed for the route and the ECO.
+TOP_ROUTE_THREADS    ?= 14
+TOP_ROUTE_OPENROAD    = openroad -no_splash -no_init -exit -threads $(TOP_ROUTE_THREADS)
 
 $(TOP_STAMPS)/route: $(TOP_DIR)/5_1_grt.odb FORCE
 	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_1_grt.odb \
 	    $(TOP_COMMON_INPUTS) flow/gorai_dms/route.tcl
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
-	$(TOP_ENV) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(OPENROAD) flow/gorai_dms/route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1 \
+	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route.log; exit 1)
 
 # ======================================================================
@@ -179,7 +185,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_2_route TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/before.spef \
 	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_2_route_extract.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route_extract.log; exit 1)
-	$(TOP_ENV) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(OPENROAD) flow/gorai_dms/eco.tcl \
+	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
 	    > $(TOP_LOGS)/5_3_eco.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_3_eco.log; exit 1)
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_3_eco TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/after.spef \

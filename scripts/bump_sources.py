@@ -8,8 +8,9 @@ Usage: bump_sources.py FLOORPLAN.def > signoff/gorai_dms_bumps.toml
 
 Bumps stand on a 50 um pitch, centred on the die, VDD and VSS in a
 checkerboard, each with a 20 um square landing on M9. Every M9 strap of
-the bump's own net under a landing gets one source point, at the middle
-of the part of the strap that the landing covers.
+the bump's own net under a landing gets source points every 4 um along
+the part of the strap that the landing covers, since the landing feeds
+that whole part.
 """
 
 import re
@@ -17,6 +18,7 @@ import sys
 
 PITCH = 50.0
 LANDING = 20.0
+STEP = 4.0
 LAYER = "M9"
 NETS = ("VDD", "VSS")
 
@@ -80,7 +82,15 @@ def main(argv):
                 overlap_y = (max(y0, bottom), min(y1, top))
                 if overlap_x[0] >= overlap_x[1] or overlap_y[0] >= overlap_y[1]:
                     continue
-                points[net].append((sum(overlap_x) / 2, sum(overlap_y) / 2))
+                along_x = overlap_x[1] - overlap_x[0] > overlap_y[1] - overlap_y[0]
+                low, high = overlap_x if along_x else overlap_y
+                steps = max(1, int((high - low) // STEP))
+                for k in range(steps):
+                    middle = low + (high - low) * (k + 0.5) / steps
+                    if along_x:
+                        points[net].append((middle, sum(overlap_y) / 2))
+                    else:
+                        points[net].append((sum(overlap_x) / 2, middle))
                 found += 1
             if not found:
                 sys.exit(f"bump_sources.py: no {net} strap under the bump at ({x:.1f}, {y:.1f})")

@@ -53,6 +53,24 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -balance_levels -repair_clock_nets
 
+# Tile clock pins
+# The tree reached some tiles' clock pins over long wires, with up to
+# 291 ps of slew at FF (u_tile_5, top run 7), while a tile's view takes
+# an ideal edge at the pin. Each tile pin gets a buffer beside it.
+set tile_buffer 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dms_tile"} continue
+    set iterm [$inst findITerm core_clk]
+    set name tile_clock_buffer_[incr tile_buffer]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins [$inst getName]/core_clk] -buffer_name $name -net_name ${name}_out
+    lassign [$iterm getAvgXY] found x y
+    set buffer [$block findInst $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+}
+puts "$tile_buffer tile clock pins buffered"
+
 # Each SRAM joins a leaf net of the same clock. A leaf net is one that
 # clocks flip-flops; the tree's buffers, inverters and delay cells are
 # passed through, and a net that reaches only clock gates is no leaf,

@@ -79,7 +79,7 @@ set halo         2.0
 set pin_channel  7.0
 set tile_channel 4.0
 set spine        10.0
-set collector    15.0
+set collector    30.0
 set utilization  0.54
 
 # place_macro moves a macro by up to one track pitch to put its pins on
@@ -190,15 +190,18 @@ set pin_channels [list \
     [list [expr {$east_x + $sram_width}] 0 [expr {$east_x + $sram_width + $pin_channel}] $east_top]]
 
 # Collector and pass-through stage 2: the east column, as a comb of
-# stripes over the whole height. The 8 x 192 result bits leave the tiles'
+# stripes over the whole height, filled to 45% only. Every one of the
+# 1,536 result bits drops from M6 to a cell pin here, and at 15 um wide
+# and 54% the stripes' M2 to M4 could not be routed (top run 7). The 8 x 192 result bits leave the tiles'
 # east edges over the full height of both rows, and a collector packed
 # around the spine would draw them all into the rows' spine-side M6
 # tracks (overflow at the east end of both rows in top run 4).
 set collector_x       [snap [expr {$tiles_end + 0.5}] 0.054]
 set collector_width   [expr {$die_width - $collector_x}]
 set collector_stripes 12
+set collector_fill    0.45
 set collector_pitch   [expr {$die_height / $collector_stripes}]
-set stripe_height     [snap [expr {$member_area(collector) / $utilization / $collector_width / $collector_stripes}] $row_height]
+set stripe_height     [snap [expr {$member_area(collector) / $collector_fill / $collector_width / $collector_stripes}] $row_height]
 set collector_boxes {}
 for {set stripe 0} {$stripe < $collector_stripes} {incr stripe} {
     set y [snap [expr {($stripe + 0.5) * $collector_pitch - $stripe_height / 2}] $row_height]
@@ -321,6 +324,7 @@ foreach row [$block getRows] {
     set spans {}
     foreach open $open_boxes {
         lassign $open x0 y0 x1 y1
+        if {$row_low < 1e-6} break
         if {$row_low < $y0 - 1e-6 || $row_high > $y1 + 1e-6} continue
         set start [expr {max([$box xMin], int(ceil(double([um $x0]) / $site)) * $site)}]
         set end   [expr {min([$box xMax], int(floor(double([um $x1]) / $site)) * $site)}]
@@ -337,6 +341,13 @@ foreach row [$block getRows] {
             [expr {($end - $start) / $site}] $site
     }
 }
+# The first row is left out, and the core starts one row above the die's
+# south edge, where the macros of the south row stand. A row at y = 0 has
+# its VSS rail on the edge, where the grid puts no via on it (40 cells cut
+# off from VSS in top run 7). The legalizer counts rows from the core's
+# edge, so the core must start at the first row.
+$block setCoreArea [odb::new_Rect 0 [um $row_height] [um $die_width] [um $die_height]]
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $row_halo -halo_width_y $row_halo
 

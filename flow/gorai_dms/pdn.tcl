@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ======================================================================
 
-# M9 carries the strength of the grid, 4 um of each rail in every 10 um
-# (40% of the layer per rail). Its gaps of 1 um meet the spacing of wide
-# M9, and a 20 um bump landing covers two straps of its own net.
-# M8 stays narrow, because its via stacks down to the tiles' M5 straps
-# land on M6 and M7, which carry the buses over the tiles.
+# M9 carries the strength of the grid, 2 um of each rail in every 5 um
+# (40% of the layer per rail). The straps stay at M9's largest width of
+# 2 um, and a 20 um bump landing covers four straps of its own net.
+# M8 spreads the current across M9's straps, 2 um of each rail in every
+# 5.4 um. At 0.8 um in every 10.8 um it left the grid five times weaker
+# across than along, and VDD dropped 3.08% at the hub's west edge (top
+# run 7).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,8 +26,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 0.8   -spacing 4.6   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 4.0   -spacing 1.0   -pitch 10.0 -offset 0.5
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 0.5   -pitch 5.0  -offset 0.5
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -41,14 +43,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ======================================================================
 
 # The top's M5 to M7 straps stay off the tiles, which keeps M6 and M7 for
-# the buses. Via stacks join M8 to each tile's M5 straps where they cross.
+# the buses. Via stacks join M8 to each tile's M5 straps where they cross,
+# at most four cuts long, so that their M6 pads stay within M6's largest
+# width of 640 nm (M6.W.2 at the tiles' straps in top run 7).
 set tiles {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "dms_tile"} { lappend tiles [$inst getName] }
 }
 define_pdn_grid -name tile -voltage_domains CORE -macro -instances $tiles \
     -halo {0.5 0.5 0.5 0.5} -obstructions {M5 M6 M7} -grid_over_boundary
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 
 # ======================================================================
 # SRAMs
