@@ -19,11 +19,14 @@ file mkdir $view_dir
 # ======================================================================
 
 # A routed database is extracted, with the platform's one rule set for
-# every corner; a placed one has only placement estimates.
+# every corner; a placed one has only placement estimates. The extraction
+# does not reach the timer, so the SPEF is read back before the views are
+# timed.
 if {[string match 6_* $source]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $view_dir/dms_tile_$corner.spef
+    read_spef $view_dir/dms_tile_$corner.spef
     set ::clock_tree_built 1
 } else {
     estimate_parasitics -placement

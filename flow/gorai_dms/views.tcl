@@ -18,10 +18,12 @@ set views $build/views
 file mkdir $views
 
 # ASAP7 has one set of extraction rules, so each corner's SPEF differs
-# only in its name.
+# only in its name. The extraction does not reach the timer, so the SPEF
+# is read back before the Liberty view is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/gorai_dms_$corner.spef
+read_spef $views/gorai_dms_$corner.spef
 write_timing_model -library_name gorai_dms_$corner -cell_name gorai_dms $views/gorai_dms_$corner.lib
 
 if {$corner eq "slow"} {
