@@ -18,9 +18,9 @@ CHECK_TOP_SIGNOFF  ?= build/signoff/gorai_dms
 
 # The corner targets stay off .PHONY, since make applies no pattern rule
 # to a phony target.
-.PHONY: checks check-scan-shift check-flat-timing check-targets
+.PHONY: checks check-scan-shift check-flat-timing check-targets check-tile-wells check-tile-wells-fails
 
-checks: check-scan-shift check-flat-timing check-targets
+checks: check-scan-shift check-flat-timing check-targets check-tile-wells
 
 # ======================================================================
 # Scan shift
@@ -93,3 +93,20 @@ check-targets:
 	grep -v '^\[INFO' $(CHECKS_DIR)/targets/gorai_dms.log; \
 	python3 scripts/targets_ir.py --tile $(CHECK_TILE_SIGNOFF) --top $(CHECK_TOP_SIGNOFF) || failed=1; \
 	exit $$failed
+
+# ======================================================================
+# Tile n-wells
+# ======================================================================
+
+# The lvs run of the top reports every n-well inside the tiles as
+# untapped, since it does not look at a hardened block's taps. This stands
+# in for that item: each reported n-well must be one of the tiles' own,
+# whose taps the tile's own lvs run judges.
+check-tile-wells:
+	python3 scripts/check_tile_wells.py $(CHECK_TOP_SIGNOFF)/report.json $(TOP_DIR)/6_final.def \
+	    $(TILE_DIR)/6_final.def
+
+# The same check on a report with one place moved outside the tiles must fail.
+check-tile-wells-fails:
+	! python3 scripts/check_tile_wells.py tests/cases/tile_wells/outside_tile.json $(TOP_DIR)/6_final.def \
+	    $(TILE_DIR)/6_final.def
