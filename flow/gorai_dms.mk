@@ -128,7 +128,8 @@ $(TOP_DIR)/4_groute.odb: $(TOP_STAMPS)/groute
 # Clock trees
 # ======================================================================
 
-TOP_CTS_INPUTS = $(TOP_DIR)/3_place.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/cts.tcl flow/gorai_dms/fences.tcl
+TOP_CTS_INPUTS = $(TOP_DIR)/3_place.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/cts.tcl flow/gorai_dms/fences.tcl \
+                 flow/gorai_dms/port_balance.tcl
 
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 	@flow/common/stamp.py $@ $(TOP_CTS_INPUTS)

@@ -50,8 +50,10 @@ puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
 # balanced across the clock gates, whose branches otherwise came out up to
 # 850 ps apart (third tree of top run 5).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Buffers stay off the tiles, where the nearest rows can lie over 100 um
+# away (the dummy load clkload17 found no site in top run 8).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -balance_levels -repair_clock_nets -obstruction_aware
 
 # Tile clock pins
 # The tree reached some tiles' clock pins over long wires, with up to
@@ -62,10 +64,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dms_tile"} continue
     set iterm [$inst findITerm core_clk]
     set name tile_clock_buffer_[incr tile_buffer]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
-        -load_pins [get_pins [$inst getName]/core_clk] -buffer_name $name -net_name ${name}_out
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/core_clk] \
+        -buffer_name $name -net_name ${name}_out
     lassign [$iterm getAvgXY] found x y
-    set buffer [$block findInst $name]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
 }
@@ -139,12 +141,32 @@ foreach entry $sram_clocks {
         [$best getName] $name [ord::dbu_to_microns $best_distance]]
 }
 
+# Wire buffers of the tree can still stand far from a row (clkload10 and
+# wire6464 found no site within 60 um in top run 8).
 set ::clock_tree_built 1
 read_constraints $::env(TOP_FUNC_SDC)
 claim_new_cells
-detailed_placement -max_displacement {60 60}
+if {[catch {detailed_placement -max_displacement {100 100}} message]} {
+    write_db $build/4_cts.failed.odb
+    error $message
+}
 estimate_parasitics -placement
 report_stage "clock tree"
+
+# ======================================================================
+# Port register balance
+# ======================================================================
+
+# Registers on port paths sit in three corners of the die behind
+# different delay chains of the tree, and came out up to 69 ps from
+# their mean at the slow corner. Early leaves get plain buffers and late
+# ones give up a delay buffer, so that their arrivals stay within
+# 5% of the period of their mean at every corner.
+source [file dirname [info script]]/port_balance.tcl
+claim_new_cells
+detailed_placement -max_displacement {60 60}
+estimate_parasitics -placement
+report_stage "port register balance"
 
 # ======================================================================
 # Skew and insertion delay
@@ -164,7 +186,12 @@ report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
 repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 claim_new_cells
-detailed_placement -max_displacement {60 60}
+
+# The database is kept for diagnosis when legalization fails.
+if {[catch {detailed_placement -max_displacement {100 100}} message]} {
+    write_db $build/4_cts.failed.odb
+    error $message
+}
 optimize_mirroring
 global_connect
 estimate_parasitics -placement

@@ -43,13 +43,22 @@ proc claim_new_cells {} {
         set used($region) [expr {$used($region) + [inst_area $inst]}]
     }
 
+    set end_cap [ord::dbu_to_microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
     set claimed 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
         set box [$inst getBBox]
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set candidates [lmap strip $strips {list [distance_to_box $x $y $strip] strip}]
+        # A strip whose rows, between their end caps, are narrower than the
+        # cell cannot take it (the clock tree's 1.51 um dummy inverter
+        # clkload17 beside a 1.62 um channel strip in top run 8).
+        set width [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]] + 2 * $end_cap}]
+        set candidates {}
+        foreach strip $strips {
+            if {[lindex $strip 2] - [lindex $strip 0] < $width} continue
+            lappend candidates [list [distance_to_box $x $y $strip] strip]
+        }
         foreach region [$block getRegions] {
             foreach rect [$region getBoundaries] {
                 set fence [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {ord::dbu_to_microns $value}]

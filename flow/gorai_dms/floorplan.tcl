@@ -179,7 +179,10 @@ set east_top [expr {$level_2 + $bank_height + $halo}]
 
 # Hub and pass-through stage 1: the box over the west column, with stage 1
 # in a strip along the west edge, two scan flops wide after the end cap
-set west_stage_high  [snap [expr {$member_area(west_stage) / $utilization / ($west_stage_width - $endcap_width)}] $row_height]
+# The strip is filled to 40% only: the hold buffers of the 257 input
+# paths stand in it too, and at 54% it reached 83% (top run 7).
+set west_stage_fill  0.40
+set west_stage_high  [snap [expr {$member_area(west_stage) / $west_stage_fill / ($west_stage_width - $endcap_width)}] $row_height]
 set west_stage_y     [snap [expr {($hub_box_y + $die_height - $west_stage_high) / 2}] $row_height]
 set west_stage_box   [list 0 $west_stage_y $west_stage_width [expr {$west_stage_y + $west_stage_high}]]
 set hub_box          [list $west_stage_width $hub_box_y $hub_box_x $die_height]

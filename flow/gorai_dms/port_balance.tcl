@@ -1,0 +1,230 @@
+# ----------------------------------------------------------------------
+# port_balance.tcl    Clock arrival balance of core_clk port registers
+# ----------------------------------------------------------------------
+
+set balance_buffer  BUFx2_ASAP7_75t_R
+set balance_rounds  6
+set removal_passes  4
+set early_limit     15.0
+set late_limit      20.0
+
+# ======================================================================
+# Arrivals and port registers
+# ======================================================================
+
+# Early and late latency of the active edge, averaged as the SDC does
+# when it picks its reference register, in ps by corner.
+proc core_arrivals {} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $latencies core_clk]} { return {} }
+    set arrival {}
+    dict for {pin corners} [dict get $latencies core_clk] {
+        set name [get_full_name $pin]
+        dict set arrival $name [dict map {corner time} $corners { expr {1e12 * $time} }]
+        set ::port_pin_object($name) $pin
+    }
+    return $arrival
+}
+
+# Registers whose data comes from an input other than a clock, or whose
+# output reaches an output port. Arcs held off by case analysis
+# (scan_en) are not followed.
+proc port_registers {arrival} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {core_clk cfg_clk}} { lappend inputs $port }
+    }
+    set ports {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+        set clock_pin [get_full_name [$pin instance]]/CLK
+        if {[dict exists $arrival $clock_pin]} { dict set ports $clock_pin input }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+        set clock_pin [get_full_name $pin]
+        if {[dict exists $arrival $clock_pin]} {
+            dict set ports $clock_pin [expr {[dict exists $ports $clock_pin] ? "both" : "output"}]
+        }
+    }
+    return $ports
+}
+
+# ======================================================================
+# Tree walking
+# ======================================================================
+
+proc leaf_driver {clock_pin} {
+    set net [[sta::sta_to_db_pin $::port_pin_object($clock_pin)] getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    return $driver
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"
+            && [[$iterm getMTerm] getName] in {A CLK}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Register clock pins below an instance, by their STA names
+proc subtree_registers {inst} {
+    set found {}
+    set front [list $inst]
+    while {[llength $front]} {
+        set next {}
+        foreach cell $front {
+            foreach out [$cell getITerms] {
+                if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+                foreach sink [[$out getNet] getITerms] {
+                    if {[$sink getIoType] ne "INPUT"} continue
+                    set master [[$sink getInst] getMaster]
+                    if {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+                        lappend next [$sink getInst]
+                    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+                        lappend found [string map {\\ ""} [[$sink getInst] getName]]/CLK
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+proc upstream_delay_buffer {inst} {
+    while {1} {
+        set input [clock_input $inst]
+        if {$input eq ""} { return "" }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[string match *delaybuf_* [$inst getName]]} { return $inst }
+    }
+}
+
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# ======================================================================
+# Balance rounds
+# ======================================================================
+
+# A leaf driver is early or late when its port registers' average lies
+# beyond the limit at the slow corner and beyond half of it at the fast
+# one. Early drivers get one plain buffer on their clock input in each
+# round, so that the added delay scales across corners like the tree's
+# own. Late drivers lose the nearest delay buffer above them, where every
+# port register below it is late too and no other register below it
+# comes within 30 ps of the clock's earliest.
+set block [ord::get_db_block]
+set arrival [core_arrivals]
+set ports [port_registers $arrival]
+puts "[dict size $ports] port registers of core_clk"
+
+set inserted 0
+set passes 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set arrival [core_arrivals]
+
+    # Port register mean
+    set corners [dict keys [lindex $arrival 1]]
+    foreach corner $corners {
+        set sum 0.0
+        dict for {pin side} $ports { set sum [expr {$sum + [dict get $arrival $pin $corner]}] }
+        set mean($corner) [expr {$sum / [dict size $ports]}]
+    }
+
+    # Offsets by leaf driver
+    set drivers {}
+    dict for {pin side} $ports {
+        set driver [leaf_driver $pin]
+        if {$driver eq ""} continue
+        set key [[$driver getInst] getName]
+        foreach corner $corners {
+            dict lappend drivers $key $corner [expr {[dict get $arrival $pin $corner] - $mean($corner)}]
+        }
+    }
+
+    set early {}
+    set late {}
+    set worst 0.0
+    dict for {key offsets} $drivers {
+        set all_early 1
+        set all_late 1
+        foreach corner $corners {
+            set values {}
+            foreach {name value} $offsets { if {$name eq $corner} { lappend values $value } }
+            set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set worst [expr {max($worst, abs([tcl::mathfunc::min {*}$values]), abs([tcl::mathfunc::max {*}$values]))}]
+            set scale [expr {$corner eq "slow" ? 1.0 : 0.5}]
+            if {$average > -$scale * $early_limit} { set all_early 0 }
+            if {$average < $scale * $late_limit} { set all_late 0 }
+        }
+        if {$all_early} { lappend early $key }
+        if {$all_late} { lappend late $key }
+    }
+
+    # Late drivers
+    set removed 0
+    set taken {}
+    set earliest [tcl::mathfunc::min {*}[lmap {pin times} $arrival {dict get $times slow}]]
+    foreach key $late {
+        set buffer [upstream_delay_buffer [$block findInst $key]]
+        if {$buffer eq ""} continue
+        set below [subtree_registers $buffer]
+        set fits 1
+        foreach pin $below {
+            if {[dict exists $taken $pin]} { set fits 0 }
+            if {![dict exists $arrival $pin]} continue
+            if {[dict exists $ports $pin]} {
+                foreach corner $corners {
+                    set scale [expr {$corner eq "slow" ? 1.0 : 0.5}]
+                    if {[dict get $arrival $pin $corner] - $mean($corner) < $scale * $late_limit} { set fits 0 }
+                }
+            } elseif {[dict get $arrival $pin slow] - 30.0 < $earliest} {
+                set fits 0
+            }
+        }
+        if {!$fits} continue
+        foreach pin $below { dict set taken $pin 1 }
+        puts "[$buffer getName] taken out above $key"
+        bypass_buffer $buffer
+        incr removed
+    }
+    if {$removed && [incr passes] <= $removal_passes} {
+        estimate_parasitics -placement
+        incr round -1
+        continue
+    }
+
+    puts [format "balance round %d: worst %.1f ps, %d of %d leaf drivers early" $round $worst \
+        [llength $early] [dict size $drivers]]
+    if {![llength $early]} break
+
+    # Early drivers
+    foreach key $early {
+        set inst [$block findInst $key]
+        set input [clock_input $inst]
+        if {$input eq ""} continue
+        lassign [$inst getLocation] x y
+        incr inserted
+        insert_buffer -load_pins [list $key/[[$input getMTerm] getName]] -buffer_cell $balance_buffer \
+            -buffer_name port_balance_$inserted -net_name port_balance_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    estimate_parasitics -placement
+}
+puts "$inserted port balance buffers inserted"
