@@ -26,7 +26,9 @@ The design throughput is one pixel every 4 core cycles (264 Mpixel/s), which
 carries a 2048 x 2048 frame at 60 frames per second with blanking.
 
 The RTL is frozen at commit 0e40247. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+from a report, a review or a failing test, written in its commit. One such
+change followed (commit 2fc4330): the front end holds only bits 8:3 of a
+line's last column, for the rtl check of the sign-off.
 
 2 Function
 ==========

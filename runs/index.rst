@@ -154,6 +154,26 @@ area without taps. Records are in the files named.
      - 6,336 router violations
      - not read
      - top_07_routing.rst
+   * - top 8
+     - 2fc4330
+     - synthesis with register names, placement (+11.8 ps, TNS 0), clock tree with port balance (six tries); not routed
+     - -685.6 ps
+     - -210.7 ns
+     - -107.8 ps (FF)
+     - not routed
+     - not run
+     - 5,611 um2 after the tree
+     - top_08_collector_grid_views.rst
+   * - tile 5, again
+     - 0e40247
+     - whole sign-off run with the top's new M8 stacks as IR sources: PASS, 26 checks
+     - +8.5 ps
+     - 0
+     - +7.2 ps (FF)
+     - 
+     - clean
+     - 5,178 um2
+     - top_08_collector_grid_views.rst
    * - function 1
      - d04549c
      - bench, coverage, mutants

@@ -27,6 +27,9 @@ port timing are in `doc/interface.rst`, and the review of the plan is in
 
 The RTL is frozen at commit 0e40247. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+One change has followed: commit 2fc4330 holds only bits 8:3 of the front
+end's `line_last_column`, whose low bits synthesis kept constant, so that
+the sign-off's rtl check can pair the front end's registers (top run 8).
 
 ## Status
 
@@ -36,8 +39,16 @@ is routed to GDS with hand-off views, but its router stopped after 9
 passes with 6,336 violations, all in the collector column, and its first
 whole sign-off run (top run 7) fails routing, LVS, timing, clocks,
 electrical and grid checks. Power and IR could not be judged in that
-run and were run again on their own. Every open item stands in
-`signoff/pending` with its figure.
+run and were run again on their own.
+
+Top run 8 rebuilt the top from synthesis with the fixes that run's reports
+called for: register names kept through synthesis, tile views timed with
+their own parasitics, a collector column twice as wide, the first row
+moved off the die's edge and a stronger M8 and M9 grid. It reached the
+clock tree but not routing: with the corrected tile views, the tree and
+its hold repair end at -685.6 ps setup at SS, so the routed figures below
+are still those of top run 7. Every open item stands in `signoff/pending`
+with its figure.
 
 The following table gives the targets against the measured figures.
 
@@ -51,12 +62,12 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed | checks run 1, tile run 5 |
-| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final: 64.2%, 83.1%, 59.7% | top runs 4 and 7 |
-| top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1 | top run 2 |
+| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final: 64.2%, 83.1%, 59.7%. Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4, 7 and 8 |
+| top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF | tile run 5 |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources | tile run 5, top run 8 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
-| top setup and hold after the clock tree | 0 | -5.8 ps at SS (TNS -15.1 ps), hold -0.3 ps at FF | top run 5 |
+| top setup and hold after the clock tree | 0 | -5.8 ps at SS (TNS -15.1 ps), hold -0.3 ps at FF with the uncorrected tile views; -685.6 ps at SS, hold -107.8 ps at FF with the corrected views | top runs 5 and 8 |
 | top setup and hold at global route | 0 | -26.8 ps at SS, hold -4.9 ps at FF after repair | top run 7 |
 | top setup and hold, routed (sign-off) | 0 | -94.4 ps at SS (192 endpoints), hold -15.8 ps at FF (67 endpoints) | top run 7 |
 | top router violations | 0 | 6,336, all in the collector column | top run 7 |
@@ -64,7 +75,7 @@ The following table gives the targets against the measured figures.
 | SLVT share | 35% at most | tile 0.2%, final top 15.1% of its own cells, 1.8% of all | top run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 4 x 1,403 and 86; all 21 shift intact | checks run 1 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.290%; top VDD 3.083%, VSS not judged (rail in pieces) | tile run 5, top run 7 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.290%, and 0.106% (VSS) with the top's M8 stacks of top run 8; top VDD 3.083% on the old grid, VSS not judged (rail in pieces); the new grid is not yet routed | tile run 5, top runs 7 and 8 |
 | power, peak workload | none given | 152.42 mW (tiles at 4.53 mW each of it) | top run 7 |
 | flat timing across both levels | 0 | setup -184.9 ps at SS, hold -97.8 ps at FF | top run 7 |
 
@@ -84,6 +95,14 @@ the specification's size section takes the synthesized figures.
 | OpenSTA (`sta`) | flat timing across the hierarchy |
 | Python 3 with pytest, ImageMagick | reference model and cases; scaling the pictures |
 
+The `signoff` command cannot judge one item of the top's lvs check. Its
+`wells` item reports every n-well inside the eight hardened tiles as
+untapped (2,032 = 8 x 254), because it does not look at a block's taps.
+The tile's own run passes `wells` on the same GDS, and the project's
+`make check-tile-wells` stands in for the item: it fails unless every
+reported n-well is one of the tiles' own. The item stays open in
+`signoff/pending` with a reason that starts with 'tool:'.
+
 ## Build and test
 
     bash .ci/run                 # installs what it uses, then: make ci
@@ -100,11 +119,12 @@ check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
 an empty HOME passed in 1,144 s on the commits of top run 7.
 
-`make signoff` has not yet been run from a clean checkout. The top's
+`make signoff` has not yet been run from a clean checkout, and the top of
+top run 8 stops at its clock tree. The top's
 first routed database was built stage by stage in top run 7, with the
 router bounded to 9 passes (`TOP_ROUTE_ITERATIONS=8`) and the final stage
 taken from the routed database (`TOP_FINAL_SOURCE=5_2_route`), without
 the ECO stage. The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
-`check-targets`; `make xprop`; `make clock-report`) were run on the
+`check-targets`, `check-tile-wells`; `make xprop`; `make clock-report`) were run on the
 databases named in `runs/checks_01_scan_flat_targets.rst`.
