@@ -157,6 +157,13 @@ after hold repair, legalized    -685.6 ps     -112.2 ps     -107.8 ps
   ``u_window/hold8584``, 150 to 214 ps each at SS), and the tree reaches
   ``u_window``'s frame gate through six wire buffers and an ICGx1 with
   206 ps of output slew.
+- ``scripts/clock_report.tcl`` on the stage's database at SS: the
+  registers' clock arrives 1,019 to 1,501 ps after the port (344.5 ps
+  apart), the tiles' pins 763 to 1,001 ps. Against the tiles' insertion of
+  300 to 331 ps, tiles 0, 2, 3, 6 and 7 are clocked about 200 ps earlier
+  than tiles 1, 4 and 5, and the tree as a whole is not balanced well
+  enough for the port budgets or for hold into the tiles. The tree needs
+  a trunk of its own to the tiles and the port registers.
 - The stage's database (``4_cts.odb``) is not fit to route, so top run 8
   was not routed. Global route was tried on the database of try 3 and
   stopped after 30 minutes and 48 extra rounds; its placement had been
