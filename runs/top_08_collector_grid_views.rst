@@ -157,6 +157,12 @@ after hold repair, legalized    -685.6 ps     -112.2 ps     -107.8 ps
   ``u_window/hold8584``, 150 to 214 ps each at SS), and the tree reaches
   ``u_window``'s frame gate through six wire buffers and an ICGx1 with
   206 ps of output slew.
+- Two copies of the stage on the same placement, in a scratch folder:
+  without ``-obstruction_aware`` the tree's figures were the same to the
+  0.1 ps, and without the port balance as well the stage ended at
+  -794.8 ps setup at SS and -123.0 ps hold at FF (28 hold buffers). The
+  setup loss comes from hold repair and the legalization after it, not
+  from the balance.
 - ``scripts/clock_report.tcl`` on the stage's database at SS: the
   registers' clock arrives 1,019 to 1,501 ps after the port (344.5 ps
   apart), the tiles' pins 763 to 1,001 ps. Against the tiles' insertion of
