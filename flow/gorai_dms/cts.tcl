@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build/3_place.odb
+apply_dont_use
 read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
 source [file dirname [info script]]/fences.tcl
@@ -25,126 +26,97 @@ proc report_stage {title} {
 set block [ord::get_db_block]
 
 # ======================================================================
+# Clock port nets
+# ======================================================================
+
+# Placement's repair_design buffers long nets, the clock ports' too: in
+# top run 8, five wire buffers (wire6466 to wire6470) took about 250 ps
+# at SS between core_clk and the tree's root. They are taken out, and the
+# tree starts at the port.
+proc unbuffer_clock_port {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            set sinks [lsearch -all -inline -not -exact [$out getITerms] [$inst findITerm Y]]
+            odb::dbInst_destroy $inst
+            foreach sink $sinks { $sink connect $net }
+            odb::dbNet_destroy $out
+            incr removed
+            set found 1
+            break
+        }
+    }
+    puts "$removed buffers taken off the $port port net"
+}
+unbuffer_clock_port core_clk
+unbuffer_clock_port cfg_clk
+
+# ======================================================================
 # SRAM clock pins
 # ======================================================================
 
 # The tree builder would put the SRAMs on the macro tree with the tiles,
 # and clock them far from the registers that they talk to. Their clock
-# pins are taken off before the tree is built and hung on the register
-# tree's nearest leaf after it.
-set sram_clocks {}
+# pins are taken off before the tree is built and get their own branch
+# of the clock trunk after it (tile_trunk.tcl).
+set sram_pins {}
 foreach inst [$block getInsts] {
     if {![string match fakeram_* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm clk]
-    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    if {[[$iterm getNet] getName] ne "core_clk"} {
+        utl::error FLW 31 "[$inst getName] is clocked by [[$iterm getNet] getName], not by the core_clk port"
+    }
+    lappend sram_pins $iterm
     $iterm disconnect
 }
-puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
+puts "[llength $sram_pins] SRAM clock pins taken off the tree"
+
+# The tiles' pins are taken off as well, so that the tree builder makes
+# no macro tree, and get their own trunk after the register tree.
+set tile_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dms_tile"} continue
+    set iterm [$inst findITerm core_clk]
+    $iterm disconnect
+    lappend tile_pins $iterm
+}
+puts "[llength $tile_pins] tile clock pins taken off the tree"
 
 # ======================================================================
 # Clock trees
 # ======================================================================
 
-# The tiles' views give their own insertion delay (max_clock_tree_path),
-# so the tree reaches each tile's clock pin early by that much. Levels are
-# balanced across the clock gates, whose branches otherwise came out up to
-# 850 ps apart (third tree of top run 5).
+# The register tree: flip-flops and clock gates only. The tree builder
+# balances the gated branches coarsely; the port registers are balanced
+# after it (port_balance.tcl).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# Buffers stay off the tiles, where the nearest rows can lie over 100 um
-# away (the dummy load clkload17 found no site in top run 8).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -balance_levels -repair_clock_nets -obstruction_aware
+    -sink_clustering_enable -repair_clock_nets
 
-# Tile clock pins
-# The tree reached some tiles' clock pins over long wires, with up to
-# 291 ps of slew at FF (u_tile_5, top run 7), while a tile's view takes
-# an ideal edge at the pin. Each tile pin gets a buffer beside it.
-set tile_buffer 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dms_tile"} continue
-    set iterm [$inst findITerm core_clk]
-    set name tile_clock_buffer_[incr tile_buffer]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/core_clk] \
-        -buffer_name $name -net_name ${name}_out
-    lassign [$iterm getAvgXY] found x y
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-}
-puts "$tile_buffer tile clock pins buffered"
+# The clocks are propagated from here on.
+set ::clock_tree_built 1
+read_constraints $::env(TOP_FUNC_SDC)
+source [file dirname [info script]]/clock_cells.tcl
 
-# Each SRAM joins a leaf net of the same clock. A leaf net is one that
-# clocks flip-flops; the tree's buffers, inverters and delay cells are
-# passed through, and a net that reaches only clock gates is no leaf,
-# because it is early by the gates' own branch.
-proc clock_leaves {root} {
-    set leaves {}
-    set front [list [[ord::get_db_block] findNet $root]]
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            set leaf 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} continue
-                set master [[$iterm getInst] getMaster]
-                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-                    foreach out [[$iterm getInst] getITerms] {
-                        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-                    }
-                } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-                    set leaf 1
-                }
-            }
-            if {$leaf} { lappend leaves $net }
-        }
-        set front $next
-    }
-    return $leaves
-}
+# Gated and ungated branches (gate_balance.tcl)
+source [file dirname [info script]]/gate_balance.tcl
 
-# The leaf is the one with a flip-flop clock pin nearest to the SRAM's,
-# and a clock buffer beside that flip-flop drives the wire to the SRAM,
-# so that the SRAM sees about the latency of the registers it talks to.
-# Hung on the leaf net itself, a line buffer 94 um from its nearest flop
-# came out 420 ps after the registers (fourth tree of top run 5).
-set sram_buffer 0
-foreach entry $sram_clocks {
-    lassign $entry iterm root
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e30
-    foreach net [clock_leaves $root] {
-        foreach sink [$net getITerms] {
-            if {![regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} continue
-            lassign [$sink getAvgXY] found sx sy
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-                set best_x $sx
-                set best_y $sy
-            }
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 10 "no leaf of $root for [[$iterm getInst] getName]"
-    }
-    set name sram_clock_buffer_[incr sram_buffer]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {int($best_x)}] [expr {int($best_y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s clock on %s by %s, nearest flop %.1f um away" [[$iterm getInst] getName] \
-        [$best getName] $name [ord::dbu_to_microns $best_distance]]
-}
+# The tiles' clock pins get a trunk of their own (tile_trunk.tcl).
+source [file dirname [info script]]/tile_trunk.tcl
+
+# The SDC is read again, so that the port budgets take their reference
+# register from the finished tree.
+read_constraints $::env(TOP_FUNC_SDC)
 
 # Wire buffers of the tree can still stand far from a row (clkload10 and
 # wire6464 found no site within 60 um in top run 8).
-set ::clock_tree_built 1
-read_constraints $::env(TOP_FUNC_SDC)
 claim_new_cells
 if {[catch {detailed_placement -max_displacement {100 100}} message]} {
     write_db $build/4_cts.failed.odb
@@ -152,6 +124,7 @@ if {[catch {detailed_placement -max_displacement {100 100}} message]} {
 }
 estimate_parasitics -placement
 report_stage "clock tree"
+write_db $build/4_cts_tree.odb
 
 # ======================================================================
 # Port register balance
@@ -183,8 +156,22 @@ report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
 
 # Hold is repaired with its margin at both corners; the margin keeps the
 # few picoseconds that detailed routing and extraction take back.
+read_constraints $::env(TOP_FUNC_SDC)
 repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+# Scan inputs and input-port paths first get delay cells of their own
+# (hold_cells.tcl). Repair takes the rest; without the barred delay cells
+# it builds delay from buffers a few at a time, and one call left
+# -69.8 ps at FF (fourth tree of top run 9), so it is called again while
+# it still gains.
+source [file dirname [info script]]/hold_cells.tcl
+set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+    set hold_after [sta::worst_slack_scene [sta::find_scene fast] min]
+    puts [format "hold repair pass %d: FF hold WNS %.1f ps" $pass [sta::time_sta_ui $hold_after]]
+    if {$hold_after >= 0 || $hold_after <= $hold_before} break
+    set hold_before $hold_after
+}
 claim_new_cells
 
 # The database is kept for diagnosis when legalization fails.

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build/5_2_route.odb
+apply_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set eco_dir $build/eco
 file mkdir $eco_dir

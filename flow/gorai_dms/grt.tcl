@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build/4_cts.odb
+apply_dont_use
 set ::clock_tree_built 1
 read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc

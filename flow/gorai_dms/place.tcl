@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build/2_floorplan.odb
+apply_dont_use
 read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
 source [file dirname [info script]]/fences.tcl

@@ -51,6 +51,21 @@ foreach corner $corners {
 }
 
 # ======================================================================
+# Cells kept from repair
+# ======================================================================
+
+# As in the tile: the cells the platform bars (the *xp* delay cells among
+# them), the flip-flop without a scan twin, and the clock gates. Without
+# this list the top's hold repair took HB4xp67 delay cells, which are
+# three times slower at SS than at FF: four of them on one path cost
+# 700 ps of setup at SS (third tree of top run 9), and top run 7's final
+# netlist held 4,031. The list needs a linked design, so each stage that
+# repairs calls this after read_db.
+proc apply_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+}
+
+# ======================================================================
 # Wire models
 # ======================================================================
 
