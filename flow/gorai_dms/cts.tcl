@@ -9,6 +9,7 @@ apply_dont_use
 read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
 source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/legalize.tcl
 
 proc report_stage {title} {
     puts "\n==== $title"
@@ -157,7 +158,11 @@ report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
 # Hold is repaired with its margin at both corners; the margin keeps the
 # few picoseconds that detailed routing and extraction take back.
 read_constraints $::env(TOP_FUNC_SDC)
-repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0
+remember_placement
+# No buffer removal: it took the placement's repeaters off the scan
+# inputs' long nets to the tiles, and left one 74 fF wire with 1.1 ns of
+# slew (scan_in[6] to u_tile_3, top run 9).
+repair_timing -setup -setup_margin 5 -max_iterations 200 -repair_tns 0 -skip_buffer_removal
 # Scan inputs and input-port paths first get delay cells of their own
 # (hold_cells.tcl). Repair takes the rest; without the barred delay cells
 # it builds delay from buffers a few at a time, and one call left
@@ -174,11 +179,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 claim_new_cells
 
-# The database is kept for diagnosis when legalization fails.
-if {[catch {detailed_placement -max_displacement {100 100}} message]} {
-    write_db $build/4_cts.failed.odb
-    error $message
-}
+# Only the cells that repair added or resized move (legalize.tcl); the
+# database is kept for diagnosis when legalization fails.
+legalize_changed {100 100} $build/4_cts.failed.odb
 optimize_mirroring
 global_connect
 estimate_parasitics -placement

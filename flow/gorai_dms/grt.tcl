@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
 source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/legalize.tcl
 source [file dirname [info script]]/congestion.tcl
 
 set reports $build/reports
@@ -59,11 +60,13 @@ report_stage "global route"
 
 # Setup first, then hold with a margin at both corners, so that the
 # detailed route starts from a repaired netlist.
-repair_timing -setup -setup_margin 5 -max_iterations 100 -repair_tns 0
+remember_placement
+# No buffer removal, as in the clock-tree stage.
+repair_timing -setup -setup_margin 5 -max_iterations 100 -repair_tns 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 claim_new_cells
 global_route -start_incremental
-detailed_placement
+legalize_changed {60 60} $build/5_1_grt.failed.odb
 global_connect
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $reports/5_1_grt_repair_overflow.rpt
