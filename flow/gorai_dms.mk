@@ -144,7 +144,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 # ======================================================================
 
 TOP_GRT_INPUTS = $(TOP_DIR)/4_cts.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/grt.tcl flow/gorai_dms/fences.tcl \
-                 flow/gorai_dms/congestion.tcl flow/gorai_dms/pictures.py flow/gorai_dms/legalize.tcl
+                 flow/gorai_dms/congestion.tcl flow/gorai_dms/pictures.py flow/gorai_dms/legalize.tcl \
+                 flow/gorai_dms/hold_cells.tcl
 
 $(TOP_STAMPS)/grt: $(TOP_DIR)/4_cts.odb FORCE
 	@flow/common/stamp.py $@ $(TOP_GRT_INPUTS)
@@ -180,7 +181,8 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 # router's patches in the loaded database.
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
 	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_2_route.odb \
-	    $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl
+	    $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl \
+	    flow/gorai_dms/legalize.tcl
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	@mkdir -p $(TOP_DIR)/eco

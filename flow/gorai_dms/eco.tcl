@@ -10,6 +10,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set eco_dir $build/eco
 file mkdir $eco_dir
 source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/legalize.tcl
 
 # ======================================================================
 # Extracted timing
@@ -56,6 +57,7 @@ proc snapshot {} {
     return $state
 }
 set before [snapshot]
+remember_placement
 
 global_route -start_incremental
 
@@ -86,24 +88,51 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "FIGURE eco_port_buffers $port_buffers"
 
-# Hold: a BUFx2 (about 15 ps at FF, 40 ps at SS) in front of every
-# endpoint that has less than the margin at either corner and enough
-# setup slack at SS to pay for it. The endpoints are listed before the
+# Hold: in front of every endpoint that has less than the margin at
+# either corner and enough setup slack at SS to pay for it, a chain of
+# BUFx2 (about 15 ps at FF, 40 ps at SS), or one delay cell on a scan
+# input or an input-port path, whose setup slack is large (as in the
+# clock-tree stage, hold_cells.tcl). The endpoints are listed before the
 # first edit, which invalidates the timer's paths.
 set hold_margin  6.0
 set buffer_delay {fast 15.0 slow 40.0}
+set delay_cells {
+    HB1xp67_ASAP7_75t_R {fast 18 slow 50}
+    HB2xp67_ASAP7_75t_R {fast 30 slow 90}
+    HB3xp67_ASAP7_75t_R {fast 45 slow 140}
+    HB4xp67_ASAP7_75t_R {fast 60 slow 190}
+}
 set hold_buffers 0
+set hold_delay_cells 0
 set misses {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                   -slack_max $hold_margin] {
-    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {$end eq "NULL"} continue
+    set from_port [expr {$start ne "NULL" && [$start is_top_level_port]}]
+    lappend misses [list [get_full_name $end] [get_property $path slack] $from_port]
 }
 foreach miss $misses {
-    lassign $miss name slack
+    lassign $miss name slack from_port
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
-    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $buffer_delay fast]))}]
+    set need [expr {$hold_margin - $slack}]
     set setup [get_property $pin slack_max]
+    if {[string match */SI $name] || $from_port} {
+        set cell HB4xp67_ASAP7_75t_R
+        foreach {candidate delays} $delay_cells {
+            if {[dict get $delays fast] >= $need} { set cell $candidate; break }
+        }
+        set cost [dict get $delay_cells $cell slow]
+        if {$need <= [dict get $delay_cells $cell fast] && $setup >= $cost + 60.0} {
+            incr hold_delay_cells
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_name eco_delay_$hold_delay_cells -net_name eco_delay_net_$hold_delay_cells
+            continue
+        }
+    }
+    set count [expr {int(ceil($need / [dict get $buffer_delay fast]))}]
     if {$setup < $count * [dict get $buffer_delay slow] + 10.0} {
         puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $name $setup]
         continue
@@ -115,12 +144,13 @@ foreach miss $misses {
     }
 }
 puts "FIGURE eco_hold_buffers $hold_buffers"
+puts "FIGURE eco_hold_delay_cells $hold_delay_cells"
 
-# The legalizer moves only cells that overlap, the new and resized ones
-# and their neighbours. Locking the rest left no room in the full fences
-# (DPL-0017 on a trial ECO).
+# Only new and resized cells move, after they are brought into their
+# fences (legalize.tcl). Holding the rest without that left no room in
+# the full fences (DPL-0017 on a trial ECO of top run 7).
 claim_new_cells
-detailed_placement
+legalize_changed {60 60} $eco_dir/failed.odb
 global_connect
 
 # ======================================================================

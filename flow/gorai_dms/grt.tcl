@@ -63,7 +63,15 @@ report_stage "global route"
 remember_placement
 # No buffer removal, as in the clock-tree stage.
 repair_timing -setup -setup_margin 5 -max_iterations 100 -repair_tns 0 -skip_buffer_removal
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+# Hold: with global-route parasitics, 1,465 endpoints missed hold at FF
+# (-119 ps, most of them scan inputs), and repair_timing -hold had not
+# finished its first iteration after 17 minutes (top run 9). Delay cells
+# go on the scan inputs and input-port paths in one round on the
+# global-route estimate; what remains is left to the ECO on extracted
+# parasitics.
+set hold_cell_rounds 1
+set hold_cell_parasitics -global_routing
+source [file dirname [info script]]/hold_cells.tcl
 claim_new_cells
 global_route -start_incremental
 legalize_changed {60 60} $build/5_1_grt.failed.odb

@@ -2,7 +2,7 @@
 # hold_cells.tcl    Delay cells on scan inputs and on input-port paths
 # ----------------------------------------------------------------------
 
-# Sourced by cts.tcl ahead of repair_timing -hold.
+# Sourced by cts.tcl ahead of repair_timing -hold, and by grt.tcl.
 #
 # After the tree, the top misses hold at FF on some 2,100 endpoints
 # (fifth tree of top run 9): 1,258 scan inputs (SI, a flip-flop's output
@@ -16,9 +16,12 @@
 # corner's setup slack stays above hold_cell_setup_floor with it; every
 # other miss is left to repair_timing.
 
+# A stage may set hold_cell_rounds and hold_cell_parasitics (the
+# estimate_parasitics option) before sourcing this file.
 set hold_cell_margin      5.0
 set hold_cell_setup_floor 60.0
-set hold_cell_rounds      3
+if {![info exists hold_cell_rounds]}     { set hold_cell_rounds 3 }
+if {![info exists hold_cell_parasitics]} { set hold_cell_parasitics -placement }
 
 # Delay of each cell at FF and SS (ps), as first estimates; each round
 # then measures the hold it actually gave.
@@ -38,7 +41,7 @@ proc hold_cell_for {need} {
 
 set hold_cell_count 0
 for {set round 1} {$round <= $hold_cell_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics $hold_cell_parasitics
     set added 0
     set skipped 0
 
@@ -83,4 +86,4 @@ for {set round 1} {$round <= $hold_cell_rounds} {incr round} {
     puts "hold cells, round $round: $added added, $skipped left to repair for their setup slack"
     if {!$added} break
 }
-estimate_parasitics -placement
+estimate_parasitics $hold_cell_parasitics
