@@ -164,6 +164,16 @@ area without taps. Records are in the files named.
      - not run
      - 5,611 um2 after the tree
      - top_08_collector_grid_views.rst
+   * - top 9
+     - 2fc4330
+     - placement with the barred cells kept from repair, own clock trunk, 4 router passes, final without ECO, whole sign-off run: FAIL, 20 passed
+     - -148.9 ps
+     - -6.42 ns
+     - -79.4 ps (FF)
+     - router count 1,908 (M6 1,806)
+     - 4,306 router violations
+     - 6,325 um2
+     - top_09_clock_trunk.rst
    * - tile 5, again
      - 0e40247
      - whole sign-off run with the top's new M8 stacks as IR sources: PASS, 26 checks

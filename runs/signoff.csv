@@ -21,15 +21,16 @@ gorai_dms,bench_cycles_per_pixel,3.9949
 gorai_dms,bench_mos_stall_cycles,2926
 gorai_dms,bench_workload_end_ns,80674.2
 gorai_dms,bench_workload_start_ns,65182.2
-gorai_dms,cell_area_um2,5583.73
-gorai_dms,core_area_um2,106034
-gorai_dms,die_area_um2,106034
+gorai_dms,cell_area_um2,6325.36
+gorai_dms,core_area_um2,110266
+gorai_dms,die_area_um2,110370
 gorai_dms,excepted_endpoints,340
 gorai_dms,exceptions,14
-gorai_dms,hold_slack_ns,-0.016862
-gorai_dms,max_delays_ns,33.6168
+gorai_dms,hold_slack_ns,-0.135796
+gorai_dms,max_delays_ns,33.9169
 gorai_dms,period_ns,0.9469
-gorai_dms,setup_slack_ns,-0.094361
-gorai_dms,synth_cells,25843
-gorai_dms,timed_endpoints,30808
-gorai_dms,wire_length_um,1.03027e+06
+gorai_dms,power_mw,159.426
+gorai_dms,setup_slack_ns,-0.148883
+gorai_dms,synth_cells,25781
+gorai_dms,timed_endpoints,31276
+gorai_dms,wire_length_um,1.11294e+06

@@ -185,3 +185,76 @@ The clock-tree stage's stamp was refreshed by hand after
 ``hold_cells.tcl`` was given the two stage settings: the change keeps the
 clock-tree stage's commands as they were (3 rounds, placement
 parasitics), so that stage was not run again.
+
+4. Detailed route
+=================
+
+A first route with the stage's 32 passes was stopped in its second pass,
+since it could not end within the session: its first pass took 22
+minutes on 14 threads and left 30,630 violations (top run 7: 32,687).
+The route was started again with ``TOP_ROUTE_ITERATIONS=3`` (passes 0 to
+3; the first pass repeated the same count):
+
+=======  ==========================
+pass     violations after the pass
+=======  ==========================
+0        30,630
+1        11,969
+2        10,774
+3        4,306
+=======  ==========================
+
+Top run 7 ended at 6,336 after 9 passes, every one in the collector
+column. In this run the collector column (x over 350 um) holds 526 of the
+4,306, and the hub's west edge beside the stage-1 strip (x under 25 um,
+y 100 to 240 um) holds 3,759 (M3 1,212, M4 1,210, M2 971 over the whole
+die; 1,909 end-of-line keep-outs, 965 shorts). That edge now carries the
+delay cells of the 257 pass-through and mosaic input paths, which the
+full stage-1 strip (80%) sends into the hub beside it, on top of the
+input pins' own wiring. The count after pass 2 put 8,027 of 10,774 there.
+
+The ECO stage was not run: the final stage was taken from the routed
+database (``make top-gds TOP_FINAL_SOURCE=5_2_route
+TOP_ROUTE_ITERATIONS=3``), as in top run 7. Fill placed 40,213 filler
+cells. The views were written by ``make top-views`` with the same
+settings.
+
+5. Whole sign-off run
+=====================
+
+``signoff run signoff/gorai_dms.toml -j 12 --record`` on the final
+database of this run: SIGNOFF FAIL gorai_dms, 20 checks passed. The
+three failed checks (rtl, grid, lvs) failed only on pending rows that no
+longer had a miss under them (rtl, grid, lvs opens); those rows are
+removed. Figures are in ``runs/signoff.csv``.
+
+=============  ======================================================================
+check          result
+=============  ======================================================================
+rtl            every register paired and shown equal (9 of 21,555 points on 20,000
+               random cycles); was 433 unmatched in top run 7
+grid           passes; 40 cells were cut off from VSS in top run 7
+lvs            opens pass; 227 shorts; wells as before (tool row)
+placement      passes (failed in top run 7)
+equiv, gatesim, structure, crossings, bench, coverage, mutants, power, macros: pass
+slack          setup -148.9 ps at SS (``u_tile_0/res_data[19]`` to
+               ``u_collect/band_data[19]``, 133 endpoints), output setup -55.7 ps;
+               hold -135.8 ps at SS, -97.7 ps at TT (``u_window/read_mask[4]`` to an
+               SRAM's ``ce_in``), -79.4 ps at FF on 1,360 endpoints: no ECO
+clocks         port skew 86.4 / 67.2 / 56.0 ps at SS / TT / FF against 47.3 ps
+               (top run 7: 102.5 ps at SS); clock slew 115.4 ps at TT on 111 pins
+electrical     slew over 320 ps on 298 pins at SS; 53 inputs without a port buffer
+ir             VDD 2.200%, VSS 2.170% against 2.0% (top run 7: VDD 3.083%, VSS
+               not judged); power 159.43 mW
+routing, drc   4,306 router violations; DRC 13 of 16 items fail, at the hub's west
+               edge
+=============  ======================================================================
+
+6. Not run
+==========
+
+- The ECO stage (hold and port buffers on extracted parasitics).
+- Router passes beyond 4; the stage's 32 were not reached.
+- The own checks (scan shift, flat timing, clock report, targets) on this
+  run's databases; their last figures are top run 7's.
+- ``make signoff`` from a clean checkout.

@@ -13,10 +13,11 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 <img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
 The pictures show M1 to M7 of the routed tile (tile run 5) and of the
-routed top (top run 7: hub logic and SRAM pair columns in the west, two
+routed top (top run 9: hub logic and SRAM pair columns in the west, two
 rows of four tiles, the collector comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
-`_VSS.png` map the tile's static drop per rail (tile run 5);
+`_VSS.png` map the tile's static drop per rail (tile run 5), and
+`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 9);
 `doc/images/gorai_dms_placed.png` is the placed top of top run 5.
 
 The specification is `doc/specification.rst`, the ports, registers and
@@ -34,21 +35,18 @@ the sign-off's rtl check can pair the front end's registers (top run 8).
 ## Status
 
 The design is not signed off. The tile is routed to GDS and signed off:
-its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6). The top
-is routed to GDS with hand-off views, but its router stopped after 9
-passes with 6,336 violations, all in the collector column, and its first
-whole sign-off run (top run 7) fails routing, LVS, timing, clocks,
-electrical and grid checks. Power and IR could not be judged in that
-run and were run again on their own.
+its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6).
 
-Top run 8 rebuilt the top from synthesis with the fixes that run's reports
-called for: register names kept through synthesis, tile views timed with
-their own parasitics, a collector column twice as wide, the first row
-moved off the die's edge and a stronger M8 and M9 grid. It reached the
-clock tree but not routing: with the corrected tile views, the tree and
-its hold repair end at -685.6 ps setup at SS, so the routed figures below
-are still those of top run 7. Every open item stands in `signoff/pending`
-with its figure.
+The top was routed again in top run 9, with a clock tree of its own
+design (a trunk to the tiles and SRAMs, gate and leaf balance) and the
+platform's barred cells kept from repair. Its router was bounded to 4
+passes and left 4,306 violations, most at the hub's west edge; the ECO
+stage was not run. Its whole sign-off run (top run 9) passes rtl,
+equivalence, gate simulation, grid, placement, power and crossings, and
+fails routing, DRC, LVS shorts, timing (setup -148.9 ps at SS, hold
+-79.4 ps at FF), clocks (port skew 86.4 ps), electrical and IR (2.20% and
+2.17% against 2.0%). Every open item stands in `signoff/pending` with its
+figure.
 
 The following table gives the targets against the measured figures.
 
@@ -67,16 +65,16 @@ The following table gives the targets against the measured figures.
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources | tile run 5, top run 8 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
-| top setup and hold after the clock tree | 0 | -5.8 ps at SS (TNS -15.1 ps), hold -0.3 ps at FF with the uncorrected tile views; -685.6 ps at SS, hold -107.8 ps at FF with the corrected views | top runs 5 and 8 |
-| top setup and hold at global route | 0 | -26.8 ps at SS, hold -4.9 ps at FF after repair | top run 7 |
-| top setup and hold, routed (sign-off) | 0 | -94.4 ps at SS (192 endpoints), hold -15.8 ps at FF (67 endpoints) | top run 7 |
-| top router violations | 0 | 6,336, all in the collector column | top run 7 |
+| top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
+| top setup and hold at global route | 0 | -150.7 ps at SS, hold -74.0 ps at FF after repair | top run 9 |
+| top setup and hold, routed (sign-off) | 0 | -148.9 ps at SS (133 endpoints), hold -79.4 ps at FF (1,360 endpoints), no ECO | top run 9 |
+| top router violations | 0 | 4,306 after 4 passes: 3,759 at the hub's west edge, 526 in the collector column | top run 9 |
 | top clock insertion and skew, core_clk, SS | balanced against the tiles | 740 to 1,092 ps at the registers, 250 ps apart (`make clock-report`) | top run 7 |
 | SLVT share | 35% at most | tile 0.2%, final top 15.1% of its own cells, 1.8% of all | top run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 4 x 1,403 and 86; all 21 shift intact | checks run 1 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.290%, and 0.106% (VSS) with the top's M8 stacks of top run 8; top VDD 3.083% on the old grid, VSS not judged (rail in pieces); the new grid is not yet routed | tile run 5, top runs 7 and 8 |
-| power, peak workload | none given | 152.42 mW (tiles at 4.53 mW each of it) | top run 7 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.200% (VDD) and 2.170% (VSS); sums 2.30% and 2.28% | top runs 8 and 9 |
+| power, peak workload | none given | 159.43 mW (tiles at 4.53 mW each of it) | top run 9 |
 | flat timing across both levels | 0 | setup -184.9 ps at SS, hold -97.8 ps at FF | top run 7 |
 
 The utilization targets are read as the floorplan's density; the routed
@@ -119,8 +117,9 @@ check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
 an empty HOME passed in 1,083 s on the commits of top run 8.
 
-`make signoff` has not yet been run from a clean checkout, and the top of
-top run 8 stops at its clock tree. The top's
+`make signoff` has not yet been run from a clean checkout. The top of
+top run 9 was built stage by stage with `TOP_ROUTE_ITERATIONS=3` and
+`TOP_FINAL_SOURCE=5_2_route` (no ECO). The top's
 first routed database was built stage by stage in top run 7, with the
 router bounded to 9 passes (`TOP_ROUTE_ITERATIONS=8`) and the final stage
 taken from the routed database (`TOP_FINAL_SOURCE=5_2_route`), without
