@@ -145,7 +145,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 
 TOP_GRT_INPUTS = $(TOP_DIR)/4_cts.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/grt.tcl flow/gorai_dms/fences.tcl \
                  flow/gorai_dms/congestion.tcl flow/gorai_dms/pictures.py flow/gorai_dms/legalize.tcl \
-                 flow/gorai_dms/hold_cells.tcl
+                 flow/gorai_dms/hold_cells.tcl flow/gorai_dms/branch_balance.tcl
 
 $(TOP_STAMPS)/grt: $(TOP_DIR)/4_cts.odb FORCE
 	@flow/common/stamp.py $@ $(TOP_GRT_INPUTS)
@@ -182,7 +182,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
 	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_2_route.odb \
 	    $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl \
-	    flow/gorai_dms/legalize.tcl
+	    flow/gorai_dms/legalize.tcl flow/gorai_dms/branch_balance.tcl
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	@mkdir -p $(TOP_DIR)/eco

@@ -65,6 +65,16 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -skip_size_down
 
+# Tile and SRAM clock branches, by the slack of their own paths on the
+# extracted parasitics, and the leaves of the port registers by their
+# distance from the registers' mean clock (branch_balance.tcl). Edited
+# nets lose their extracted parasitics, and the timer takes them without
+# wire until the extraction after the ECO.
+source [file dirname [info script]]/branch_balance.tcl
+macro_clock_balance
+port_clock_balance gate
+port_clock_balance leaf
+
 # Input ports: every switching input must meet a buffer first. Repair
 # and hold buffers (HB cells) give most of them one, but cfg_req, mos_sof
 # and mos_valid drove logic directly (top run 7).
@@ -89,11 +99,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "FIGURE eco_port_buffers $port_buffers"
 
 # Hold: in front of every endpoint that has less than the margin at
-# either corner and enough setup slack at SS to pay for it, a chain of
-# BUFx2 (about 15 ps at FF, 40 ps at SS), or one delay cell on a scan
-# input or an input-port path, whose setup slack is large (as in the
-# clock-tree stage, hold_cells.tcl). The endpoints are listed before the
-# first edit, which invalidates the timer's paths.
+# either corner and enough setup slack at SS to pay for it, one delay
+# cell (as in the clock-tree stage, hold_cells.tcl) where the setup slack
+# at SS pays for the cell with 60 ps to spare, else a chain of BUFx2
+# (about 15 ps at FF, 40 ps at SS). Signoff of top run 9 found 1,360
+# endpoints under hold at FF, most of them between registers of the hub
+# whose clock gates' branches came out up to 127 ps apart; a chain of
+# BUFx2 on each would take some 3,000 cells. The endpoints are listed
+# after the clock edits above and before the first hold edit, which
+# invalidates the timer's paths.
 set hold_margin  6.0
 set buffer_delay {fast 15.0 slow 40.0}
 set delay_cells {
@@ -102,39 +116,59 @@ set delay_cells {
     HB3xp67_ASAP7_75t_R {fast 45 slow 140}
     HB4xp67_ASAP7_75t_R {fast 60 slow 190}
 }
+# A path from a tile's output takes its cells on the tile's own branch,
+# at the first pin after the tile's pin (as in hold_cells.tcl), so that
+# the far tiles' paths through the same collector register keep their
+# setup slack.
+proc eco_tile_branch {path} {
+    set after 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$after} { return [get_full_name $pin] }
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[string match dms_tile* [[$inst getMaster] getName]]} { set after 1 }
+    }
+    return ""
+}
 set hold_buffers 0
 set hold_delay_cells 0
 set misses {}
+set listed {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                   -slack_max $hold_margin] {
     set end [get_property $path endpoint]
     set start [get_property $path startpoint]
     if {$end eq "NULL"} continue
     set from_port [expr {$start ne "NULL" && [$start is_top_level_port]}]
-    lappend misses [list [get_full_name $end] [get_property $path slack] $from_port]
+    set name [get_full_name $end]
+    set branch [eco_tile_branch $path]
+    if {$branch ne ""} { set name $branch }
+    if {[dict exists $listed $name]} continue
+    dict set listed $name 1
+    lappend misses [list $name [get_property $path slack] $from_port]
 }
+set hold_kept 0
 foreach miss $misses {
     lassign $miss name slack from_port
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
+    set pin [get_pins $name]
     set need [expr {$hold_margin - $slack}]
     set setup [get_property $pin slack_max]
-    if {[string match */SI $name] || $from_port} {
-        set cell HB4xp67_ASAP7_75t_R
-        foreach {candidate delays} $delay_cells {
-            if {[dict get $delays fast] >= $need} { set cell $candidate; break }
-        }
-        set cost [dict get $delay_cells $cell slow]
-        if {$need <= [dict get $delay_cells $cell fast] && $setup >= $cost + 60.0} {
-            incr hold_delay_cells
-            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-                -buffer_name eco_delay_$hold_delay_cells -net_name eco_delay_net_$hold_delay_cells
-            continue
-        }
+    set cell HB4xp67_ASAP7_75t_R
+    foreach {candidate delays} $delay_cells {
+        if {[dict get $delays fast] >= $need} { set cell $candidate; break }
+    }
+    set cost [dict get $delay_cells $cell slow]
+    if {$need <= [dict get $delay_cells $cell fast] && $setup >= $cost + 60.0} {
+        incr hold_delay_cells
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -buffer_name eco_delay_$hold_delay_cells -net_name eco_delay_net_$hold_delay_cells
+        continue
     }
     set count [expr {int(ceil($need / [dict get $buffer_delay fast]))}]
     if {$setup < $count * [dict get $buffer_delay slow] + 10.0} {
         puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $name $setup]
+        incr hold_kept
         continue
     }
     for {set k 0} {$k < $count} {incr k} {
@@ -143,6 +177,7 @@ foreach miss $misses {
             -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
     }
 }
+puts "FIGURE eco_hold_kept $hold_kept"
 puts "FIGURE eco_hold_buffers $hold_buffers"
 puts "FIGURE eco_hold_delay_cells $hold_delay_cells"
 

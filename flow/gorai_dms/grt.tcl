@@ -7,7 +7,6 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/4_cts.odb
 apply_dont_use
 set ::clock_tree_built 1
-read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/legalize.tcl
@@ -52,24 +51,41 @@ pin_access
 global_route -congestion_report_file $reports/5_1_grt_overflow.rpt -allow_congestion \
     -congestion_iterations 3 -verbose
 estimate_parasitics -global_routing
+# The constraints are read once the parasitics are in: the reset pins'
+# bound counts from the registers' mean clock arrival, which read before
+# them came out at 447.5 ps in place of some 900 (top run 9).
+read_constraints $::env(TOP_FUNC_SDC)
 report_stage "global route"
 
 # ======================================================================
 # Repair on global-route parasitics
 # ======================================================================
 
-# Setup first, then hold with a margin at both corners, so that the
-# detailed route starts from a repaired netlist.
+# Tile and SRAM clock branches first, by their own paths' slack on the
+# global-route parasitics, and the leaves of the port registers by their
+# distance from the registers' mean clock (branch_balance.tcl); then
+# setup, then hold with a margin at both corners, so that the detailed
+# route starts from a repaired netlist.
 remember_placement
+source [file dirname [info script]]/branch_balance.tcl
+macro_clock_balance
+port_clock_balance gate
+estimate_parasitics -global_routing
+port_clock_balance leaf
+estimate_parasitics -global_routing
+report_stage "tile, SRAM and port-register clock branches"
 # No buffer removal, as in the clock-tree stage.
 repair_timing -setup -setup_margin 5 -max_iterations 100 -repair_tns 0 -skip_buffer_removal
 # Hold: with global-route parasitics, 1,465 endpoints missed hold at FF
 # (-119 ps, most of them scan inputs), and repair_timing -hold had not
 # finished its first iteration after 17 minutes (top run 9). Delay cells
-# go on the scan inputs and input-port paths in one round on the
+# go on every miss whose setup slack pays for one, in one round on the
 # global-route estimate; what remains is left to the ECO on extracted
-# parasitics.
+# parasitics. Top run 9 gave cells to scan inputs and input-port paths
+# only here, and sign-off then found 1,360 endpoints under hold at FF,
+# most of them between registers of the hub.
 set hold_cell_rounds 1
+set hold_cell_all 1
 set hold_cell_parasitics -global_routing
 source [file dirname [info script]]/hold_cells.tcl
 claim_new_cells

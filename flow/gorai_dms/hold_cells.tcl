@@ -16,12 +16,35 @@
 # corner's setup slack stays above hold_cell_setup_floor with it; every
 # other miss is left to repair_timing.
 
-# A stage may set hold_cell_rounds and hold_cell_parasitics (the
-# estimate_parasitics option) before sourcing this file.
+# Paths from a tile's output take their cell on that tile's own branch,
+# at the first pin after the tile's pin, not at the endpoint: the
+# collector's band_data registers take all eight tiles' results through
+# one mux, and top run 9's repair put its hold buffers at their D pins,
+# where they served the near tiles and cost the far tile 0 142 ps of its
+# setup at SS (-148.9 ps at sign-off).
+#
+# A stage may set hold_cell_rounds, hold_cell_parasitics (the
+# estimate_parasitics option) and hold_cell_all (1: register-to-register
+# misses take a cell too, where setup allows) before sourcing this file.
 set hold_cell_margin      5.0
 set hold_cell_setup_floor 60.0
 if {![info exists hold_cell_rounds]}     { set hold_cell_rounds 3 }
 if {![info exists hold_cell_parasitics]} { set hold_cell_parasitics -placement }
+if {![info exists hold_cell_all]}        { set hold_cell_all 0 }
+
+# The first pin after a tile's output on a path, or "" for a path that
+# does not leave a tile
+proc hold_cell_tile_branch {path} {
+    set after 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$after} { return [get_full_name $pin] }
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[string match dms_tile* [[$inst getMaster] getName]]} { set after 1 }
+    }
+    return ""
+}
 
 # Delay of each cell at FF and SS (ps), as first estimates; each round
 # then measures the hold it actually gave.
@@ -59,7 +82,15 @@ for {set round 1} {$round <= $hold_cell_rounds} {incr round} {
         set start [get_property $path startpoint]
         set scan_input [string match */SI $name]
         set from_port [expr {$start ne "NULL" && [$start is_top_level_port]}]
-        if {!$scan_input && !$from_port} continue
+        set branch [hold_cell_tile_branch $path]
+        if {$branch ne ""} {
+            # One cell a tile branch a round
+            if {[dict exists $done $branch]} continue
+            dict set done $branch 1
+            set name $branch
+        } elseif {!$scan_input && !$from_port && !$hold_cell_all} {
+            continue
+        }
         lappend misses [list $name [expr {$hold_cell_margin - [get_property $path slack]}]]
     }
     foreach miss $misses {
