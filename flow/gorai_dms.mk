@@ -179,8 +179,14 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 
 # Extraction runs in a session of its own, since it rewrites the
 # router's patches in the loaded database.
+# The ECO's router passes; its first pass works over the whole die again,
+# about as long as the route stage's first (33 minutes on a trial ECO of
+# top run 9).
+TOP_ECO_ROUTE_ITERATIONS ?= $(TOP_ROUTE_ITERATIONS)
+
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
-	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_2_route.odb \
+	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	    TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_2_route.odb \
 	    $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl \
 	    flow/gorai_dms/legalize.tcl flow/gorai_dms/branch_balance.tcl
 
@@ -189,7 +195,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_2_route TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/before.spef \
 	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_2_route_extract.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route_extract.log; exit 1)
-	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
+	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
 	    > $(TOP_LOGS)/5_3_eco.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_3_eco.log; exit 1)
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_3_eco TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/after.spef \

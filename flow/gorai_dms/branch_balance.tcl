@@ -126,37 +126,40 @@ proc unique_inst_name {prefix} {
     return ${prefix}_$number
 }
 
+# Pads are taken out and put in by the resizer's own commands, which keep
+# the estimated parasitics in step: edited through the database, a
+# global-route estimate was left inconsistent and the next repair
+# stopped (EST-0104). The resizer places a new buffer by legalizing it,
+# which needs a stage that has already run repair_timing.
 proc macro_remove_pad {pin_buffer pad_name} {
-    set block [ord::get_db_block]
-    set pad [$block findInst $pad_name]
-    set in_net [[$pad findITerm A] getNet]
-    set out_net [[$pad findITerm Y] getNet]
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] eq $pad} continue
-        $iterm disconnect
-        $iterm connect $in_net
+    if {$pad_name eq "" || [[ord::get_db_block] findInst $pad_name] eq "NULL"} {
+        utl::error FLW 42 "no pad $pad_name ahead of $pin_buffer"
     }
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $out_net
+    # One name exactly: remove_buffers without one strips every buffer.
+    remove_buffers [list $pad_name]
+    if {[[ord::get_db_block] findInst $pad_name] ne "NULL"} {
+        utl::error FLW 43 "pad $pad_name ahead of $pin_buffer was not removed"
+    }
+}
+
+# A pad ahead of an input pin (A or CLK) of the named instance
+proc branch_add_pad {inst_name prefix} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    set pin ""
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} { set pin $name; break }
+    }
+    lassign [$inst getLocation] x y
+    set name [unique_inst_name $prefix]
+    insert_buffer -buffer_cell $::macro_pad_cell -load_pins [get_pins [string map {\\ ""} $inst_name]/$pin] \
+        -buffer_name $name -net_name ${name}_out \
+        -location [list [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y]]
 }
 
 proc macro_add_pad {pin_buffer number} {
-    set block [ord::get_db_block]
-    set buffer [$block findInst $pin_buffer]
-    set iterm [$buffer findITerm A]
-    set from [$iterm getNet]
-    lassign [$buffer getLocation] x y
-    set name [unique_inst_name ${pin_buffer}_pad]
-    set master [[ord::get_db] findMaster $::macro_pad_cell]
-    set pad [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block ${name}_out]
-    $out setSigType CLOCK
-    $iterm disconnect
-    [$pad findITerm A] connect $from
-    [$pad findITerm Y] connect $out
-    $iterm connect $out
-    $pad setLocation [expr {$x - [ord::microns_to_dbu 1.0]}] $y
-    $pad setPlacementStatus PLACED
+    branch_add_pad $pin_buffer ${pin_buffer}_pad
 }
 
 proc macro_clock_balance {} {
@@ -294,21 +297,7 @@ proc port_skew_pads {leaf} {
 }
 
 proc port_skew_add_pad {leaf number} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $leaf]
-    set iterm [port_skew_clock_input $inst]
-    set from [$iterm getNet]
-    lassign [$inst getLocation] x y
-    set name [unique_inst_name port_skew_pad]
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_pad_cell] $name]
-    set out [odb::dbNet_create $block ${name}_out]
-    $out setSigType CLOCK
-    $iterm disconnect
-    [$pad findITerm A] connect $from
-    [$pad findITerm Y] connect $out
-    $iterm connect $out
-    $pad setLocation [expr {$x - [ord::microns_to_dbu 1.0]}] $y
-    $pad setPlacementStatus PLACED
+    branch_add_pad $leaf port_skew_pad
 }
 
 # Worst slack (ps) of paths launched by (out) or captured at (in) a set of

@@ -65,6 +65,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -skip_size_down
 
+# Slew and capacitance: sign-off found 298 pins over 320 ps at SS on top
+# run 9 (worst 528 ps, at hold buffers of the collector with long input
+# wires). repair_design buffers and sizes the nets that break a limit.
+repair_design -slew_margin 5 -cap_margin 5
+
 # Tile and SRAM clock branches, by the slack of their own paths on the
 # extracted parasitics, and the leaves of the port registers by their
 # distance from the registers' mean clock (branch_balance.tcl). Edited
@@ -74,6 +79,33 @@ source [file dirname [info script]]/branch_balance.tcl
 macro_clock_balance
 port_clock_balance gate
 port_clock_balance leaf
+
+# Clock slew: sign-off holds every clock pin to 60 ps at TT. Top run 9
+# had 111 pins over it (115.4 ps), behind four leaf drivers whose
+# registers saw 85 to 127 ps at SS (the worst a BUFx8 of the collector).
+# A driver whose register pins see more than clock_slew_limit at SS is
+# upsized one step.
+set clock_slew_limit 75.0
+set clock_upsizes {
+    BUFx4_ASAP7_75t_L   BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set upsized {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[dict exists $upsized $name] || ![dict exists $clock_upsizes $master]} continue
+    dict set upsized $name $master
+    replace_cell $inst [dict get $clock_upsizes $master]
+    puts "eco: clock driver $name $master to [dict get $clock_upsizes $master]"
+}
+puts "FIGURE eco_clock_drivers_upsized [dict size $upsized]"
 
 # Input ports: every switching input must meet a buffer first. Repair
 # and hold buffers (HB cells) give most of them one, but cfg_req, mos_sof

@@ -61,12 +61,16 @@ report_stage "global route"
 # Repair on global-route parasitics
 # ======================================================================
 
-# Tile and SRAM clock branches first, by their own paths' slack on the
+# Setup first, with no buffer removal, as in the clock-tree stage. Then
+# the tile and SRAM clock branches, by their own paths' slack on the
 # global-route parasitics, and the leaves of the port registers by their
-# distance from the registers' mean clock (branch_balance.tcl); then
-# setup, then hold with a margin at both corners, so that the detailed
-# route starts from a repaired netlist.
+# distance from the registers' mean clock (branch_balance.tcl). Then
+# hold with a margin at both corners, so that the detailed route starts
+# from a repaired netlist. The branches come after repair_timing, which
+# readies the legalizer that the resizer's insert_buffer calls.
 remember_placement
+repair_timing -setup -setup_margin 5 -max_iterations 100 -repair_tns 0 -skip_buffer_removal
+report_stage "setup repair"
 source [file dirname [info script]]/branch_balance.tcl
 macro_clock_balance
 port_clock_balance gate
@@ -74,8 +78,6 @@ estimate_parasitics -global_routing
 port_clock_balance leaf
 estimate_parasitics -global_routing
 report_stage "tile, SRAM and port-register clock branches"
-# No buffer removal, as in the clock-tree stage.
-repair_timing -setup -setup_margin 5 -max_iterations 100 -repair_tns 0 -skip_buffer_removal
 # Hold: with global-route parasitics, 1,465 endpoints missed hold at FF
 # (-119 ps, most of them scan inputs), and repair_timing -hold had not
 # finished its first iteration after 17 minutes (top run 9). Delay cells
