@@ -79,6 +79,10 @@ source [file dirname [info script]]/branch_balance.tcl
 macro_clock_balance
 port_clock_balance gate
 port_clock_balance leaf
+# Late port-register clock gates with no pad to take out move one stage
+# up the tree (port_gate_hop.tcl).
+source [file dirname [info script]]/port_gate_hop.tcl
+port_gate_hop
 
 # Clock slew: sign-off holds every clock pin to 60 ps at TT. Top run 9
 # had 111 pins over it (115.4 ps), behind four leaf drivers whose
