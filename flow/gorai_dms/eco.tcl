@@ -65,10 +65,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -skip_size_down
 
-# Slew and capacitance: sign-off found 298 pins over 320 ps at SS on top
-# run 9 (worst 528 ps, at hold buffers of the collector with long input
-# wires). repair_design buffers and sizes the nets that break a limit.
-repair_design -slew_margin 5 -cap_margin 5
+# Slew and capacitance are not repaired here: repair_design on the routed
+# database stopped with RSZ-0074 (it builds each net's tree from global
+# routes, and found one to 1 of 2 pins, u_front/_2189_; top run 10).
 
 # Tile and SRAM clock branches, by the slack of their own paths on the
 # extracted parasitics, and the leaves of the port registers by their
@@ -76,6 +75,49 @@ repair_design -slew_margin 5 -cap_margin 5
 # nets lose their extracted parasitics, and the timer takes them without
 # wire until the extraction after the ECO.
 source [file dirname [info script]]/branch_balance.tcl
+
+# On the routed database the resizer's remove_buffers stopped the
+# incremental global route (GRT-0703: no segment connects to the pin
+# position; top run 10), while edits of the database served the ECO trial
+# on top run 9, whose timing reads the extracted SPEF and no estimate.
+# The ECO therefore takes pads out and puts them in through the database.
+proc macro_remove_pad {pin_buffer pad_name} {
+    set block [ord::get_db_block]
+    set pad [$block findInst $pad_name]
+    if {$pad eq "NULL"} { utl::error FLW 44 "no pad $pad_name ahead of $pin_buffer" }
+    set in_net [[$pad findITerm A] getNet]
+    set out_net [[$pad findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $pad} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out_net
+}
+
+proc branch_add_pad {inst_name prefix} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    set iterm ""
+    foreach name {A CLK} {
+        set candidate [$inst findITerm $name]
+        if {$candidate ne "NULL" && $candidate ne "" && [$candidate getNet] ne "NULL"} { set iterm $candidate; break }
+    }
+    set from [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set name [unique_inst_name $prefix]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_pad_cell] $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    $iterm disconnect
+    [$pad findITerm A] connect $from
+    [$pad findITerm Y] connect $out
+    $iterm connect $out
+    $pad setLocation [expr {$x - [ord::microns_to_dbu 1.0]}] $y
+    $pad setPlacementStatus PLACED
+}
+
 macro_clock_balance
 port_clock_balance gate
 port_clock_balance leaf
