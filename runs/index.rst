@@ -174,6 +174,26 @@ area without taps. Records are in the files named.
      - 4,306 router violations
      - 6,325 um2
      - top_09_clock_trunk.rst
+   * - top 10
+     - 2fc4330
+     - clock tree, global route with branch balance and hold cells, 5 router passes, ECO stopped, final without ECO, whole sign-off run: FAIL (record), 22 passed
+     - -140.7 ps
+     - -1.20 ns
+     - -44.7 ps (FF), -74.1 ps (SS)
+     - router count 2,095 (M6 over the tiles)
+     - 2,993 router violations
+     - 6,290 um2
+     - top_10_branch_balance.rst
+   * - checks 2
+     - 2fc4330
+     - own checks on top run 9: scan shift, xprop and tile wells pass; flat timing, clock report; fences miss
+     - -113.2 ps (flat)
+     - 
+     - -135.8 ps (flat, SS)
+     - 
+     - 
+     - 
+     - checks_02_top_run9.rst
    * - tile 5, again
      - 0e40247
      - whole sign-off run with the top's new M8 stacks as IR sources: PASS, 26 checks

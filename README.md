@@ -13,11 +13,11 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 <img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
 The pictures show M1 to M7 of the routed tile (tile run 5) and of the
-routed top (top run 9: hub logic and SRAM pair columns in the west, two
+routed top (top run 10: hub logic and SRAM pair columns in the west, two
 rows of four tiles, the collector comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
 `_VSS.png` map the tile's static drop per rail (tile run 5), and
-`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 9);
+`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 10);
 `doc/images/gorai_dms_placed.png` is the placed top of top run 5.
 
 The specification is `doc/specification.rst`, the ports, registers and
@@ -37,15 +37,19 @@ the sign-off's rtl check can pair the front end's registers (top run 8).
 The design is not signed off. The tile is routed to GDS and signed off:
 its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6).
 
-The top was routed again in top run 9, with a clock tree of its own
-design (a trunk to the tiles and SRAMs, gate and leaf balance) and the
-platform's barred cells kept from repair. Its router was bounded to 4
-passes and left 4,306 violations, most at the hub's west edge; the ECO
-stage was not run. Its whole sign-off run (top run 9) passes rtl,
-equivalence, gate simulation, grid, placement, power and crossings, and
-fails routing, DRC, LVS shorts, timing (setup -148.9 ps at SS, hold
--79.4 ps at FF), clocks (port skew 86.4 ps), electrical and IR (2.20% and
-2.17% against 2.0%). Every open item stands in `signoff/pending` with its
+The top was routed again in top run 10 from the placement of top run 9,
+with the clock branches of the tiles, SRAMs and port registers balanced
+on the global-route estimate, delay cells for every hold miss there, and
+a tile's hold cells on its own branch. Its router was bounded to 5
+passes and left 2,993 violations, all but 20 at the hub's west edge,
+where hold cells crowd the window builder's registers; the ECO stage
+stopped twice before its edits were done (RSZ-0074, GRT-0703) and the
+final database was taken from the routed one. Its whole sign-off run
+(top run 10) passes rtl, equivalence, gate simulation, grid, placement,
+power and crossings among 22 checks, and fails routing, DRC, LVS shorts
+(144), timing (setup -140.7 ps at SS, hold -74.1 ps at SS and -44.7 ps
+at FF), clocks (port skew 91.7 ps), electrical and IR (2.19% and 2.16%
+against 2.0%). Every open item stands in `signoff/pending` with its
 figure.
 
 The following table gives the targets against the measured figures.
@@ -66,15 +70,15 @@ The following table gives the targets against the measured figures.
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources | tile run 5, top run 8 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
-| top setup and hold at global route | 0 | -150.7 ps at SS, hold -74.0 ps at FF after repair | top run 9 |
-| top setup and hold, routed (sign-off) | 0 | -148.9 ps at SS (133 endpoints), hold -79.4 ps at FF (1,360 endpoints), no ECO | top run 9 |
-| top router violations | 0 | 4,306 after 4 passes: 3,759 at the hub's west edge, 526 in the collector column | top run 9 |
+| top setup and hold at global route | 0 | -18.5 ps at SS, hold -9.1 ps at SS and -25.2 ps at FF after repair (top run 9: -150.7 ps, -74.0 ps at FF) | top run 10 |
+| top setup and hold, routed (sign-off) | 0 | -140.7 ps at SS (54 endpoints), hold -74.1 ps at SS (315) and -44.7 ps at FF (538), no ECO | top run 10 |
+| top router violations | 0 | 2,993 after 5 passes: 2,973 at the hub's west edge, 15 in the collector column | top run 10 |
 | top clock insertion and skew, core_clk, SS | balanced against the tiles | 740 to 1,092 ps at the registers, 250 ps apart (`make clock-report`) | top run 7 |
 | SLVT share | 35% at most | tile 0.2%, final top 15.1% of its own cells, 1.8% of all | top run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 4 x 1,403 and 86; all 21 shift intact | checks run 1 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.200% (VDD) and 2.170% (VSS); sums 2.30% and 2.28% | top runs 8 and 9 |
-| power, peak workload | none given | 159.43 mW (tiles at 4.53 mW each of it) | top run 9 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.189% (VDD) and 2.158% (VSS); sums by `check-targets` | top runs 8 and 10, checks run 3 |
+| power, peak workload | none given | 159.18 mW (tiles at 4.53 mW each of it) | top run 10 |
 | flat timing across both levels | 0 | setup -184.9 ps at SS, hold -97.8 ps at FF | top run 7 |
 
 The utilization targets are read as the floorplan's density; the routed
@@ -118,6 +122,11 @@ levels and the four-state run. A trial of `.ci/run` on a clean clone with
 an empty HOME passed in 1,083 s on the commits of top run 8.
 
 `make signoff` has not yet been run from a clean checkout. The top of
+top run 10 was built stage by stage from the placement of top run 9 with
+`TOP_ROUTE_ITERATIONS=4` and `TOP_FINAL_SOURCE=5_2_route` (the ECO
+stage stopped before its edits were done; see
+`runs/top_10_branch_balance.rst`), and its sign-off run was started by
+hand with `signoff run signoff/gorai_dms.toml`. The top of
 top run 9 was built stage by stage with `TOP_ROUTE_ITERATIONS=3` and
 `TOP_FINAL_SOURCE=5_2_route` (no ECO). The top's
 first routed database was built stage by stage in top run 7, with the
