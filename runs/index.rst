@@ -184,6 +184,16 @@ area without taps. Records are in the files named.
      - 2,993 router violations
      - 6,290 um2
      - top_10_branch_balance.rst
+   * - checks 3
+     - 2fc4330
+     - own checks on top run 10: scan shift, xprop and tile wells pass; flat timing, clock report; fences miss
+     - -124.4 ps (flat)
+     - 
+     - -74.1 ps (flat, SS)
+     - 
+     - 
+     - 
+     - checks_03_top_run10.rst
    * - checks 2
      - 2fc4330
      - own checks on top run 9: scan shift, xprop and tile wells pass; flat timing, clock report; fences miss

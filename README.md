@@ -64,7 +64,7 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed | checks run 1, tile run 5 |
-| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final: 64.2%, 83.1%, 59.7%. Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4, 7 and 8 |
+| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final: 65.4%, 83.1%, 58.4% (checks run 3). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 3 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources | tile run 5, top run 8 |
@@ -73,13 +73,13 @@ The following table gives the targets against the measured figures.
 | top setup and hold at global route | 0 | -18.5 ps at SS, hold -9.1 ps at SS and -25.2 ps at FF after repair (top run 9: -150.7 ps, -74.0 ps at FF) | top run 10 |
 | top setup and hold, routed (sign-off) | 0 | -140.7 ps at SS (54 endpoints), hold -74.1 ps at SS (315) and -44.7 ps at FF (538), no ECO | top run 10 |
 | top router violations | 0 | 2,993 after 5 passes: 2,973 at the hub's west edge, 15 in the collector column | top run 10 |
-| top clock insertion and skew, core_clk, SS | balanced against the tiles | 740 to 1,092 ps at the registers, 250 ps apart (`make clock-report`) | top run 7 |
-| SLVT share | 35% at most | tile 0.2%, final top 15.1% of its own cells, 1.8% of all | top run 7 |
-| scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 4 x 1,403 and 86; all 21 shift intact | checks run 1 |
+| top clock insertion and skew, core_clk, SS | balanced against the tiles | 1,012.6 to 1,357.4 ps at the registers, 209.7 ps apart; SRAM pins 815 to 979 ps, tile pins 611 to 814 ps (`make clock-report`) | checks run 3 |
+| SLVT share | 35% at most | tile 0.2%, final top 15.0% of its own cells, 1.9% of all | checks run 3 |
+| scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
 | static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.189% (VDD) and 2.158% (VSS); sums by `check-targets` | top runs 8 and 10, checks run 3 |
 | power, peak workload | none given | 159.18 mW (tiles at 4.53 mW each of it) | top run 10 |
-| flat timing across both levels | 0 | setup -184.9 ps at SS, hold -97.8 ps at FF | top run 7 |
+| flat timing across both levels | 0 | setup -124.4 ps at SS (the top on the views -140.7 ps), hold -74.1 ps at SS and -44.7 ps at FF | checks run 3 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
@@ -135,4 +135,6 @@ taken from the routed database (`TOP_FINAL_SOURCE=5_2_route`), without
 the ECO stage. The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
 `check-targets`, `check-tile-wells`; `make xprop`; `make clock-report`) were run on the
-databases named in `runs/checks_01_scan_flat_targets.rst`.
+final databases of top run 10 (`runs/checks_03_top_run10.rst`) and of top
+run 9 (`runs/checks_02_top_run9.rst`), and first on the databases named
+in `runs/checks_01_scan_flat_targets.rst`.
