@@ -205,3 +205,28 @@ Hold at SS into the SRAMs (-74.1 ps, the line-buffer SRAM 4) and the
 tile 7 setup miss are what the ECO's branch balance was to take up; the
 ECO planned to take 4 pads from that SRAM's branch and 4 from tile 7's
 (section 5).
+
+7. ECO, third attempt (after the sign-off run)
+==============================================
+
+With ``repair_design`` left out and the pads edited through the database,
+``make top-eco TOP_ROUTE_ITERATIONS=4 TOP_ECO_ROUTE_ITERATIONS=3`` ran to
+its end: 57 threshold swaps, 63 pads taken from the tile and SRAM
+branches, 2 pads on port-register leaves, the four stage-2 gates of the
+pass-through moved one stage up, 4 clock drivers upsized, 52 input-port
+buffers, 457 delay cells and 6 BUFx2 for hold, none kept. It rerouted
+2,472 nets; the router left 13,083, 4,907, 4,572 and 3,034 violations
+after its 4 passes (the routed database had 2,993). On its own
+extraction (``extract.tcl``, ``5_3_eco_extract.log``):
+
+========  ==========  ==========  ==========
+corner    setup WNS   setup TNS   hold WNS
+========  ==========  ==========  ==========
+SS        -116.4 ps   -0.17 ns    +10.6 ps
+FF        +94.3 ps    0           +1.7 ps
+========  ==========  ==========  ==========
+
+Hold is met at both corners on this extraction (the routed database:
+-74.1 ps at SS, -44.7 ps at FF). No sign-off run, final database or GDS
+was made from the ECO's database in this session, so the sign-off
+figures of section 6 stay those of the routed database.

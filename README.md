@@ -50,7 +50,10 @@ power and crossings among 22 checks, and fails routing, DRC, LVS shorts
 (144), timing (setup -140.7 ps at SS, hold -74.1 ps at SS and -44.7 ps
 at FF), clocks (port skew 91.7 ps), electrical and IR (2.19% and 2.16%
 against 2.0%). Every open item stands in `signoff/pending` with its
-figure.
+figure. A third ECO attempt, after that sign-off run, ran to its end: on
+its own extraction hold is met at both corners (+10.6 ps at SS, +1.7 ps at
+FF) and setup is -116.4 ps at SS, with 3,034 router violations left; it
+has not been signed off.
 
 The following table gives the targets against the measured figures.
 
