@@ -28,6 +28,12 @@
 # misses take a cell too, where setup allows) before sourcing this file.
 set hold_cell_margin      5.0
 set hold_cell_setup_floor 60.0
+# A tile's result crosses up to 300 um to the collector, and its setup
+# slack at SS fell by some 200 ps from placement estimates to extraction:
+# two delay cells chosen against the floor of 60 ps left tile 7's branch
+# at -140.7 ps (top run 10), where the HB2xp67 alone took 151.7 ps at SS
+# against the 90 ps estimated here. A tile branch keeps more in hand.
+set hold_cell_tile_floor  200.0
 if {![info exists hold_cell_rounds]}     { set hold_cell_rounds 3 }
 if {![info exists hold_cell_parasitics]} { set hold_cell_parasitics -placement }
 if {![info exists hold_cell_all]}        { set hold_cell_all 0 }
@@ -83,22 +89,24 @@ for {set round 1} {$round <= $hold_cell_rounds} {incr round} {
         set scan_input [string match */SI $name]
         set from_port [expr {$start ne "NULL" && [$start is_top_level_port]}]
         set branch [hold_cell_tile_branch $path]
+        set floor $hold_cell_setup_floor
         if {$branch ne ""} {
             # One cell a tile branch a round
             if {[dict exists $done $branch]} continue
             dict set done $branch 1
             set name $branch
+            set floor $hold_cell_tile_floor
         } elseif {!$scan_input && !$from_port && !$hold_cell_all} {
             continue
         }
-        lappend misses [list $name [expr {$hold_cell_margin - [get_property $path slack]}]]
+        lappend misses [list $name [expr {$hold_cell_margin - [get_property $path slack]}] $floor]
     }
     foreach miss $misses {
-        lassign $miss name need
+        lassign $miss name need floor
         set pin [get_pins $name]
         set cell [hold_cell_for $need]
         set setup [get_property $pin slack_max]
-        if {$setup eq "" || $setup - [dict get $hold_cells $cell slow] < $hold_cell_setup_floor} {
+        if {$setup eq "" || $setup - [dict get $hold_cells $cell slow] < $floor} {
             incr skipped
             continue
         }

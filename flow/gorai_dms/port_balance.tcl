@@ -4,9 +4,26 @@
 
 set balance_buffer  BUFx2_ASAP7_75t_R
 set balance_rounds  6
-set removal_passes  4
+set removal_passes  8
 set early_limit     15.0
 set late_limit      20.0
+
+# Each register's place against the mean clock arrival of all
+# registers, which the SDC's port budgets count from. Input ports come
+# with no minimum delay, and an input register holds against the
+# reference register's early arrival with its own late one, no common
+# path credited between them: after top run 10's tree the stage-1
+# pass-through registers stood 6 ps after the mean at FF and missed hold
+# by 72 to 80 ps, and their hold buffers filled the hub's west edge to
+# 90% of its area (2,973 of its 2,993 router violations). Input
+# registers aim 30 ps ahead of the mean (15 ps at FF) and output
+# registers 5 ps after it, inside the port-skew window of 47.3 ps.
+set side_bias {input -30.0 output 5.0 both 0.0}
+
+# A buffer comes out above a late driver only where no port register
+# below it would then stand more than the early limit before its aim; a
+# removed buffer is taken as a pad's delay.
+set removal_step {slow 27.0 fast 15.0}
 
 # ======================================================================
 # Arrivals and port registers
@@ -102,7 +119,10 @@ proc upstream_delay_buffer {inst} {
         set driver [[$input getNet] getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {[string match *delaybuf_* [$inst getName]]} { return $inst }
+        # The tree's own delay buffers and the gate and leaf pads of
+        # gate_balance.tcl; the pads of the tile and SRAM trunk stay.
+        set name [$inst getName]
+        if {[string match *delaybuf_* $name] || [regexp {^(gate|leaf)_[0-9]+_pad_[0-9]+$} $name]} { return $inst }
     }
 }
 
@@ -124,7 +144,7 @@ proc bypass_buffer {inst} {
 
 # A leaf driver is early or late when its port registers' average lies
 # beyond the limit at the slow corner and beyond half of it at the fast
-# one. Early drivers get one plain buffer on their clock input in each
+# one, both from the register's aim. Early drivers get one plain buffer on their clock input in each
 # round, so that the added delay scales across corners like the tree's
 # own. Late drivers lose the nearest delay buffer above them, where every
 # port register below it is late too and no other register below it
@@ -139,22 +159,25 @@ set passes 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     set arrival [core_arrivals]
 
-    # Port register mean
+    # Mean of all registers, as the SDC's reference pin stands
     set corners [dict keys [lindex $arrival 1]]
     foreach corner $corners {
         set sum 0.0
-        dict for {pin side} $ports { set sum [expr {$sum + [dict get $arrival $pin $corner]}] }
-        set mean($corner) [expr {$sum / [dict size $ports]}]
+        dict for {pin times} $arrival { set sum [expr {$sum + [dict get $times $corner]}] }
+        set mean($corner) [expr {$sum / [dict size $arrival]}]
     }
 
-    # Offsets by leaf driver
+    # Offsets from each register's aim, by leaf driver; at FF the aim and
+    # the limits are halved, as the tree's delays are.
     set drivers {}
     dict for {pin side} $ports {
         set driver [leaf_driver $pin]
         if {$driver eq ""} continue
         set key [[$driver getInst] getName]
         foreach corner $corners {
-            dict lappend drivers $key $corner [expr {[dict get $arrival $pin $corner] - $mean($corner)}]
+            set scale [expr {$corner eq "slow" ? 1.0 : 0.5}]
+            dict lappend drivers $key $corner [expr {[dict get $arrival $pin $corner] - $mean($corner) \
+                - $scale * [dict get $side_bias $side]}]
         }
     }
 
@@ -192,7 +215,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             if {[dict exists $ports $pin]} {
                 foreach corner $corners {
                     set scale [expr {$corner eq "slow" ? 1.0 : 0.5}]
-                    if {[dict get $arrival $pin $corner] - $mean($corner) < $scale * $late_limit} { set fits 0 }
+                    set aim [expr {$mean($corner) + $scale * [dict get $side_bias [dict get $ports $pin]]}]
+                    if {[dict get $arrival $pin $corner] - [dict get $removal_step $corner] - $aim \
+                        < -$scale * $early_limit} { set fits 0 }
                 }
             } elseif {[dict get $arrival $pin slow] - 30.0 < $earliest} {
                 set fits 0
