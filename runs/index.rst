@@ -184,6 +184,16 @@ area without taps. Records are in the files named.
      - 2,993 router violations
      - 6,290 um2
      - top_10_branch_balance.rst
+   * - top 10 ECO
+     - 2fc4330
+     - ECO on the routed database (branch balance, delay cells, port buffers, 4 router passes), final, whole sign-off run: FAIL (record), 22 passed
+     - -20.7 ps (-112.6 ps at scan_out[14])
+     - -0.08 ns
+     - +1.7 ps (FF), +11.2 ps (SS)
+     - router count 2,095 (M6 over the tiles)
+     - 2,961 router violations, 337 DRC markers
+     - 6,318 um2
+     - top_10_branch_balance.rst
    * - checks 3
      - 2fc4330
      - own checks on top run 10: scan shift, xprop and tile wells pass; flat timing, clock report; fences miss

@@ -230,3 +230,48 @@ Hold is met at both corners on this extraction (the routed database:
 -74.1 ps at SS, -44.7 ps at FF). No sign-off run, final database or GDS
 was made from the ECO's database in this session, so the sign-off
 figures of section 6 stay those of the routed database.
+
+8. Sign-off of the ECO database
+===============================
+
+``make top-gds top-views TOP_ROUTE_ITERATIONS=4
+TOP_ECO_ROUTE_ITERATIONS=3`` wrote the final database, GDS and views from
+``5_3_eco`` (the default ``TOP_FINAL_SOURCE``), and ``signoff run
+signoff/gorai_dms.toml`` (signoff 1.6d, 8 threads, about 20 minutes) ran
+on them: SIGNOFF FAIL, 22 checks passed, the failed one again
+``record`` (hold and setup slack moved from the figures of section 6),
+renewed by ``signoff run signoff/gorai_dms.toml --record --only
+slack,routing --out build/signoff/gorai_dms_record``.
+
+==================  =====================================  =====================================
+item                routed database (section 6)            ECO database
+==================  =====================================  =====================================
+setup, SS           -140.7 ps, 54 endpoints                -20.7 ps, 7 endpoints, -0.08 ns
+                                                           (mos_valid to u_front/queue_count[1])
+output setup, SS    -65.0 ps (scan_out[15]), 7 endpoints   -112.6 ps (scan_out[14] from
+                                                           u_tile_7/scan_out[0]), 1 endpoint
+hold, SS / TT / FF  -74.1 / -53.5 / -44.7 ps               +11.2 / +9.0 / +1.7 ps (met)
+setup, TT / FF      not recorded                           +14.7 / +92.3 ps
+port skew, SS       91.7 ps (179 of 844)                   77.0 ps (65 of 844)
+port skew, TT / FF  72.1 / 60.6 ps                         65.1 / 57.7 ps (37 and 24 of 844)
+clock slew, TT      115.8 ps on 121 pins                   111.5 ps on 118 pins
+signal slew         312 pins at SS, 6 at TT, 1 at FF       314 pins at SS (u_collect hold cells,
+                                                           539 ps), 6 at TT, 2 at FF
+input ports         52 without a buffer                    all buffered (item passes)
+router violations   2,993                                  2,961 (742 shorts)
+DRC                 10 of 13 rule items fail               8 of 13 fail, 337 markers, all at the
+                                                           hub's west edge
+LVS shorts          144 (one VDD to VSS)                   129 (one VDD to VSS)
+IR VDD / VSS        2.189% / 2.158%                        2.193% / 2.159%
+power               159.18 mW                              159.09 mW
+cell area           6,290 um2                              6,318 um2
+==================  =====================================  =====================================
+
+The ECO met hold at every corner and took the tile 7 setup miss away
+(its branch lost its pads). What is left is the hub's west edge: the
+router's violations, the DRC markers and the LVS shorts lie at x = 3 to
+17 um, y = 164 to 208 um, where the pass-through's stage-1 registers and
+u_window's registers stand with their hold cells. The output miss at
+scan_out[14] is the functional mode's budget on a scan port (the tile's
+last scan flip-flop straight to the port), which the plan budgets only
+in shift.

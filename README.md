@@ -42,18 +42,19 @@ with the clock branches of the tiles, SRAMs and port registers balanced
 on the global-route estimate, delay cells for every hold miss there, and
 a tile's hold cells on its own branch. Its router was bounded to 5
 passes and left 2,993 violations, all but 20 at the hub's west edge,
-where hold cells crowd the window builder's registers; the ECO stage
-stopped twice before its edits were done (RSZ-0074, GRT-0703) and the
-final database was taken from the routed one. Its whole sign-off run
-(top run 10) passes rtl, equivalence, gate simulation, grid, placement,
-power and crossings among 22 checks, and fails routing, DRC, LVS shorts
-(144), timing (setup -140.7 ps at SS, hold -74.1 ps at SS and -44.7 ps
-at FF), clocks (port skew 91.7 ps), electrical and IR (2.19% and 2.16%
+where hold cells crowd the window builder's registers. The ECO stage then
+balanced the branches again on extracted parasitics, put delay cells on
+every hold miss and buffers on the input ports, and rerouted with 4
+passes. The whole sign-off run of that ECO database (top run 10, section
+8) passes rtl, equivalence, gate simulation, grid, placement, power and
+crossings among 22 checks; hold is met at every corner (+1.7 ps at FF).
+It fails routing (2,961 router violations, all at the hub's west edge),
+DRC (337 markers there), LVS shorts (129), setup (-20.7 ps at SS on 7
+endpoints, and -112.6 ps at the scan_out[14] port in the functional
+mode), clocks (port skew 77.0 ps against 47.3, clock slew 111.5 ps
+against 60), electrical (slew on 314 pins at SS) and IR (2.19% and 2.16%
 against 2.0%). Every open item stands in `signoff/pending` with its
-figure. A third ECO attempt, after that sign-off run, ran to its end: on
-its own extraction hold is met at both corners (+10.6 ps at SS, +1.7 ps at
-FF) and setup is -116.4 ps at SS, with 3,034 router violations left; it
-has not been signed off.
+figure.
 
 The following table gives the targets against the measured figures.
 
@@ -74,14 +75,14 @@ The following table gives the targets against the measured figures.
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
 | top setup and hold at global route | 0 | -18.5 ps at SS, hold -9.1 ps at SS and -25.2 ps at FF after repair (top run 9: -150.7 ps, -74.0 ps at FF) | top run 10 |
-| top setup and hold, routed (sign-off) | 0 | -140.7 ps at SS (54 endpoints), hold -74.1 ps at SS (315) and -44.7 ps at FF (538), no ECO | top run 10 |
-| top router violations | 0 | 2,993 after 5 passes: 2,973 at the hub's west edge, 15 in the collector column | top run 10 |
+| top setup and hold, routed (sign-off) | 0 | after the ECO: -20.7 ps at SS (7 endpoints) and -112.6 ps at scan_out[14]; hold +11.2 ps at SS, +1.7 ps at FF. Without the ECO: -140.7 ps, hold -74.1 ps at SS and -44.7 ps at FF | top run 10 |
+| top router violations | 0 | 2,993 after 5 passes: 2,973 at the hub's west edge, 15 in the collector column; 2,961 after the ECO's 4 passes | top run 10 |
 | top clock insertion and skew, core_clk, SS | balanced against the tiles | 1,012.6 to 1,357.4 ps at the registers, 209.7 ps apart; SRAM pins 815 to 979 ps, tile pins 611 to 814 ps (`make clock-report`) | checks run 3 |
 | SLVT share | 35% at most | tile 0.2%, final top 15.0% of its own cells, 1.9% of all | checks run 3 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.189% (VDD) and 2.158% (VSS); sums by `check-targets` | top runs 8 and 10, checks run 3 |
-| power, peak workload | none given | 159.18 mW (tiles at 4.53 mW each of it) | top run 10 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.193% (VDD) and 2.159% (VSS) after the ECO; sums by `check-targets` | top runs 8 and 10, checks run 3 |
+| power, peak workload | none given | 159.09 mW after the ECO (tiles at 4.53 mW each of it) | top run 10 |
 | flat timing across both levels | 0 | setup -124.4 ps at SS (the top on the views -140.7 ps), hold -74.1 ps at SS and -44.7 ps at FF | checks run 3 |
 
 The utilization targets are read as the floorplan's density; the routed
@@ -129,7 +130,11 @@ top run 10 was built stage by stage from the placement of top run 9 with
 `TOP_ROUTE_ITERATIONS=4` and `TOP_FINAL_SOURCE=5_2_route` (the ECO
 stage stopped before its edits were done; see
 `runs/top_10_branch_balance.rst`), and its sign-off run was started by
-hand with `signoff run signoff/gorai_dms.toml`. The top of
+hand with `signoff run signoff/gorai_dms.toml`; the ECO's third attempt
+then ran to its end, and its final database was written with the
+default `TOP_FINAL_SOURCE` (`make top-gds top-views
+TOP_ROUTE_ITERATIONS=4 TOP_ECO_ROUTE_ITERATIONS=3`) and signed off by
+hand the same way. The top of
 top run 9 was built stage by stage with `TOP_ROUTE_ITERATIONS=3` and
 `TOP_FINAL_SOURCE=5_2_route` (no ECO). The top's
 first routed database was built stage by stage in top run 7, with the
