@@ -153,9 +153,13 @@ proc branch_add_pad {inst_name prefix} {
     }
     lassign [$inst getLocation] x y
     set name [unique_inst_name $prefix]
+    # A micron west of the cell, or east of it at the die's west edge
+    # (RSZ-0086 on a negative location in top run 11)
+    set x [ord::dbu_to_microns $x]
+    set x [expr {$x >= 1.0 ? $x - 1.0 : $x + 1.0}]
     insert_buffer -buffer_cell $::macro_pad_cell -load_pins [get_pins [string map {\\ ""} $inst_name]/$pin] \
         -buffer_name $name -net_name ${name}_out \
-        -location [list [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y]]
+        -location [list $x [ord::dbu_to_microns $y]]
 }
 
 proc macro_add_pad {pin_buffer number} {
