@@ -204,6 +204,16 @@ area without taps. Records are in the files named.
      - 
      - 
      - checks_03_top_run10.rst
+   * - checks 4
+     - 2fc4330
+     - own checks on top run 10's ECO database: scan shift, four-state run, tile wells pass; flat timing, clock report; fences miss
+     - -71.4 ps flat (top -113.1 ps)
+     - -1.59 ns flat
+     - -3.5 ps flat at FF (top +1.7 ps)
+     - --
+     - --
+     - --
+     - checks_04_top_run10_eco.rst
    * - checks 2
      - 2fc4330
      - own checks on top run 9: scan shift, xprop and tile wells pass; flat timing, clock report; fences miss

@@ -68,7 +68,7 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed | checks run 1, tile run 5 |
-| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final: 65.4%, 83.1%, 58.4% (checks run 3). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 3 |
+| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final after the ECO: 65.9%, 83.2%, 58.4% (checks run 4). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 4 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources | tile run 5, top run 8 |
@@ -83,7 +83,7 @@ The following table gives the targets against the measured figures.
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
 | static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.193% (VDD) and 2.159% (VSS) after the ECO; sums by `check-targets` | top runs 8 and 10, checks run 3 |
 | power, peak workload | none given | 159.09 mW after the ECO (tiles at 4.53 mW each of it) | top run 10 |
-| flat timing across both levels | 0 | setup -124.4 ps at SS (the top on the views -140.7 ps), hold -74.1 ps at SS and -44.7 ps at FF | checks run 3 |
+| flat timing across both levels | 0 | on the ECO database: setup -71.4 ps at SS (the top on the views -113.1 ps), hold +11.2 ps at SS and -3.5 ps at FF (the top on the views +1.7 ps) | checks run 4 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
@@ -143,6 +143,7 @@ taken from the routed database (`TOP_FINAL_SOURCE=5_2_route`), without
 the ECO stage. The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
 `check-targets`, `check-tile-wells`; `make xprop`; `make clock-report`) were run on the
-final databases of top run 10 (`runs/checks_03_top_run10.rst`) and of top
+final databases of top run 10's ECO (`runs/checks_04_top_run10_eco.rst`),
+of top run 10 without it (`runs/checks_03_top_run10.rst`) and of top
 run 9 (`runs/checks_02_top_run9.rst`), and first on the databases named
 in `runs/checks_01_scan_flat_targets.rst`.
