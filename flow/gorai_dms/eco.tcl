@@ -38,6 +38,32 @@ read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
 report_slack before
 
+# Signal slew: sign-off holds every pin to 320 ps. Top run 10's ECO
+# database had 314 pins over it at SS, 142 of them the inputs of delay
+# cells on tile outputs that cross up to 120 um of other tiles to the
+# collector unbuffered (539 ps at SS from tile 6). The nets whose worst
+# load exceeds slew_limit at SS are listed here, on the extracted
+# parasitics before any edit, and get a buffer next to their driver
+# after the hold edits below (repair_design on the routed database
+# stopped with RSZ-0074, see below).
+set slew_limit 280.0
+set slew_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst > $slew_limit} { lappend slew_nets [$net getName] }
+}
+puts "FIGURE eco_slew_nets [llength $slew_nets]"
+
 # ======================================================================
 # Edits
 # ======================================================================
@@ -114,7 +140,9 @@ proc branch_add_pad {inst_name prefix} {
     [$pad findITerm A] connect $from
     [$pad findITerm Y] connect $out
     $iterm connect $out
-    $pad setLocation [expr {$x - [ord::microns_to_dbu 1.0]}] $y
+    # A micron west of the cell, or east of it at the die's west edge
+    set step [ord::microns_to_dbu 1.0]
+    $pad setLocation [expr {$x >= $step ? $x - $step : $x + $step}] $y
     $pad setPlacementStatus PLACED
 }
 
@@ -258,6 +286,43 @@ foreach miss $misses {
 puts "FIGURE eco_hold_kept $hold_kept"
 puts "FIGURE eco_hold_buffers $hold_buffers"
 puts "FIGURE eco_hold_delay_cells $hold_delay_cells"
+
+# Slew: a BUFx4 beside the driver of each listed net takes all of its
+# loads, delay cells included, so that the long wire has a strong driver.
+# A tile's output pin stands on the tile's edge: the buffer goes a micron
+# outside it.
+set slew_buffers 0
+foreach name $slew_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] ok x y
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set step [ord::microns_to_dbu 1.0]
+        set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        switch $side {
+            0 { set x [expr {[$box xMin] - $step}] }
+            1 { set x [expr {[$box xMax] + $step}] }
+            2 { set y [expr {[$box yMin] - $step}] }
+            3 { set y [expr {[$box yMax] + $step}] }
+        }
+    }
+    incr slew_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $name] -load_pins $loads \
+        -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts "FIGURE eco_slew_buffers $slew_buffers"
 
 # Only new and resized cells move, after they are brought into their
 # fences (legalize.tcl). Holding the rest without that left no room in

@@ -66,3 +66,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# V1 arrays on the rails that pdngen leaves without one (the stage-1
+# strip's rows at the west edge)
+source [file dirname [info script]]/rail_vias.tcl
+add_rail_vias
