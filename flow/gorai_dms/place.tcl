@@ -65,7 +65,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
-global_placement -density 0.70 -timing_driven -skip_io
+# At a density of 0.70 the hub's west edge left the placement at 70 to
+# 76% in 10 um bins, and the tree's buffers and the hold cells took it to
+# 87 to 100% (top runs 10 and 11), where nearly all of the router's
+# violations stood. At 0.60 a trial on the floorplan of top run 11 left
+# its densest bin at 63.7% and setup at +84.2 ps after electrical repair
+# (+20.8 ps at 0.70, after timing repair), for 15 um2 more cell area.
+global_placement -density 0.60 -timing_driven -skip_io
 
 foreach box $blockages {
     odb::dbBlockage_create [ord::get_db_block] {*}$box

@@ -1,0 +1,123 @@
+.. ======================================================================
+.. top_11_port_aim.rst    Top run 11, from the clock tree to sign-off
+.. ======================================================================
+
+===================================================================
+Top run 11: port registers aimed at the mean, rail vias, slew buffers
+===================================================================
+
+Top run 11 starts from the placement of top runs 9 and 10 (same
+synthesis, floorplan and placement databases) and the tile of top run 8,
+and reruns the clock-tree stage and everything after it.
+
+1. What top run 10 showed
+=========================
+
+- The hub's west edge (x = 0 to 18 um, y = 160 to 215 um) held 2,973 of
+  the 2,993 router violations, all DRC markers and the LVS shorts. Its
+  hold buffers and delay cells served two groups: the D pins of the
+  pass-through's 256 stage-1 registers (inputs from pt_in_data) and the
+  SI pins of u_window's registers.
+- Read on the tree of top run 10 before hold repair (``4_cts_tree.odb``,
+  placement parasitics, FF): the stage-1 registers stood 6 ps after the
+  mean clock arrival of all registers, and missed hold by 72 to 80 ps.
+  An input port's minimum delay counts from the reference register's
+  early arrival, while the capture register's clock is taken late, and
+  no common path is credited between the two: at about 600 ps of
+  insertion the 5% derates alone cost some 60 ps. The port-balance step
+  of the tree had aimed every port register at the port registers' own
+  mean, and took out only the tree's own delay buffers.
+- An SI miss of u_window (-100.8 ps at FF) ran from a register behind the
+  shift_clk gate (574 ps) to one on the ungated register tree (704 ps),
+  whose leaf at the die's west edge hangs 150 um from its parent.
+- The static drop on VDD rose from 6 mV at x = 5.5 um to 15.3 mV at the
+  west edge (sign-off of the ECO database): pdngen had given none of the
+  263 rail segments of the stage-1 strip (x = 0 to 3.456 um) a V1 array,
+  every other segment of the die has one. The strip's cells drew their
+  current along M1 to the hub's rows.
+- 142 of the 314 slew misses at SS were the inputs of delay cells on tile
+  outputs that cross up to 120 um of other tiles to the collector
+  unbuffered (539 ps at SS from tile 6).
+- Tile 7's branch carried an HB2xp67 and an HB4xp67 chosen at placement
+  against 60 ps of setup at SS; the HB2xp67 took 151.7 ps at SS routed,
+  against 90 ps estimated.
+
+2. Changes
+==========
+
+Clock-tree stage (``port_balance.tcl``, ``hold_cells.tcl``)
+    Port registers are placed against the mean of all registers, as the
+    SDC's budgets are: input registers aim 30 ps ahead of it (15 ps at
+    FF), output registers 5 ps after it. A late leaf may lose the gate
+    and leaf pads of ``gate_balance.tcl`` above it too, where no port
+    register below would then stand more than 15 ps before its aim. A
+    tile branch takes a delay cell only with 200 ps of setup at SS left.
+    A trial on top run 10's tree took a leaf pad from each of the 32
+    stage-1 leaves and FF hold TNS from -60.7 to -57.3 ns before repair.
+
+Global-route stage (``branch_balance.tcl``)
+    A port-register pad at the die's west edge goes a micron east of its
+    cell: the first global-route stage of this run stopped with
+    ``[ERROR RSZ-0086] metersToDbu(-8.92e-07) cannot convert negative
+    distances`` on a leaf at x = 0.76 um.
+
+Floorplan and route stages (``rail_vias.tcl``)
+    Every M1 follow-pin segment without a V1 array gets one shaped like
+    pdngen's (18 nm cuts at 36 nm). ``pdn.tcl`` runs it after pdngen; the
+    route stage runs it before the router, since this run's floorplan
+    was made before the change. A trial on the floorplan added 263
+    arrays and then none.
+
+ECO stage (``eco.tcl``)
+    Nets whose worst load sees more than 280 ps at SS on the extracted
+    parasitics are listed before any edit, and after the hold edits each
+    gets a BUFx4 beside its driver (a micron outside a tile's edge for a
+    tile pin) that takes all its loads. A trial on top run 10's ECO
+    database listed and buffered 359 nets. A pad added at the die's west
+    edge goes east of its cell, as at global route.
+
+3. Stage results
+================
+
+Clock-tree stage: 2,232, 875 and 531 delay cells in three rounds (top
+run 10: 2,241, 739 and 453), 59 hold buffers from repair (18), setup
+TNS -0.79 ns at SS (-0.93 ns), cell area 6,211 um2 (6,252 um2). Hold TNS
+after the port balance -52.0 ns at FF (top run 10: -56.8 ns).
+
+============================  ==========  ==========  ==========  ==========
+stage (SS setup, hold)        setup WNS   setup TNS   hold SS     hold FF
+============================  ==========  ==========  ==========  ==========
+global route                  -82.2 ps    -0.50 ns    -88.1 ps    -75.0 ps
+after setup repair            -44.6 ps    -0.08 ns    -88.1 ps    -75.0 ps
+after branch balance          -26.4 ps    -0.10 ns    -88.1 ps    -75.0 ps
+after hold cells (1,001)      -28.7 ps    -0.08 ns    -9.3 ps     -25.9 ps
+top run 10 after repair       -18.5 ps    -0.03 ns    -9.1 ps     -25.2 ps
+============================  ==========  ==========  ==========  ==========
+
+Global route overflow 1,990 (top run 10: 2,095), cell area 6,279 um2.
+The box x = 8 to 18 um, y = 178 to 212 um holds 287.8 um2 of cells in
+its 340 um2 after global route (top run 10, routed: 306.8 um2), with 514
+delay cells and 54 hold buffers. In 10 um bins the hub's west edge
+stays the densest part of the die: x = 0 to 10 um, y = 160 to 220 um at
+87 to 100% of the area, mostly u_window's cells, the tree's buffers and
+hold cells, and the stage-1 registers.
+
+Placement trial for the next run
+--------------------------------
+
+The placement stage was run once more in a scratch folder, on a new
+floorplan with the rail vias (``pdn.tcl`` as committed) and
+``global_placement -density 0.60`` in place of 0.70, 2 threads:
+
+=========================  ===============  ===============
+figure                     density 0.70     density 0.60
+=========================  ===============  ===============
+densest 10 um bin, hub     76.2%            63.7%
+setup after electrical     -35.1 ps         +84.2 ps
+repair, SS
+setup after timing repair  +20.8 ps         +84.2 ps
+cell area                  5,502 um2        5,517 um2
+=========================  ===============  ===============
+
+The placement stage now uses 0.60; top run 11 itself was placed at 0.70
+(the placement of top run 9).
