@@ -252,11 +252,28 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint
     if {$branch ne ""} { set name $branch }
     if {[dict exists $listed $name]} continue
     dict set listed $name 1
-    lappend misses [list $name [get_property $path slack] $from_port]
+    lappend misses [list $name [get_property $path slack] $from_port [$end is_top_level_port]]
 }
 set hold_kept 0
 foreach miss $misses {
-    lassign $miss name slack from_port
+    lassign $miss name slack from_port to_port
+    # An output port takes one delay cell after the driver of its net
+    # (top run 11: pt_out_data[59] missed hold at the port, the first
+    # ECO attempt stopped on it with STA-2200).
+    if {$to_port} {
+        set port [get_ports $name]
+        set cell HB4xp67_ASAP7_75t_R
+        foreach {candidate delays} $delay_cells {
+            if {[dict get $delays fast] >= $hold_margin - $slack} { set cell $candidate; break }
+        }
+        incr hold_delay_cells
+        if {[catch {insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] \
+                        -buffer_name eco_delay_$hold_delay_cells -net_name eco_delay_net_$hold_delay_cells} message]} {
+            puts "eco: $name keeps its hold miss: $message"
+            incr hold_kept
+        }
+        continue
+    }
     set pin [get_pins $name]
     set need [expr {$hold_margin - $slack}]
     set setup [get_property $pin slack_max]
