@@ -81,7 +81,7 @@ TOP_EARLY_INPUTS  = $(TOP_FUNC_SDC) flow/gorai_dms/setup.tcl flow/common/util.tc
 TOP_COMMON_INPUTS = $(TOP_FUNC_SDC) flow/gorai_dms/setup.tcl flow/common/util.tcl \
                     $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/1_synth.v $(TOP_EARLY_INPUTS) flow/gorai_dms/floorplan.tcl \
-                       flow/gorai_dms/pdn.tcl $(wildcard flow/common/scan_swap.tcl)
+                       flow/gorai_dms/pdn.tcl flow/gorai_dms/rail_vias.tcl $(wildcard flow/common/scan_swap.tcl)
 
 $(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v FORCE
 	@flow/common/stamp.py $@ $(TOP_FLOORPLAN_INPUTS)
@@ -167,7 +167,7 @@ TOP_ROUTE_OPENROAD    = openroad -no_splash -no_init -exit -threads $(TOP_ROUTE_
 
 $(TOP_STAMPS)/route: $(TOP_DIR)/5_1_grt.odb FORCE
 	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_1_grt.odb \
-	    $(TOP_COMMON_INPUTS) flow/gorai_dms/route.tcl
+	    $(TOP_COMMON_INPUTS) flow/gorai_dms/route.tcl flow/gorai_dms/rail_vias.tcl
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1 \

@@ -13,6 +13,33 @@ source [file dirname [info script]]/fences.tcl
 # Chains follow the clock domains: the first chains of the top take the
 # core_clk flops, the last one the cfg_clk flops. Each domain is split by
 # x and every chain runs in a U from its scan port.
+#
+# Inside a chain the flops go clock net by clock net: each net's flops
+# keep their order along the U, and the nets follow one another in the
+# order of their middle flop. A link between two clock gates' branches
+# meets their skew: in top run 10 some 1,250 of the 2,100 hold misses
+# after the tree were scan inputs, most between u_window's gated
+# branches and the ungated register tree (130 ps apart at FF), and their
+# delay cells crowded the hub's west edge.
+proc scan_order_by_clock {flops band} {
+    set groups {}
+    set rank 0
+    foreach flop [scan_order_u $flops $band] {
+        set net [[[lindex $flop 2] findITerm CLK] getNet]
+        dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] [list $rank $flop]
+        incr rank
+    }
+    set middles {}
+    dict for {key members} $groups {
+        lappend middles [list [lindex $members [expr {[llength $members] / 2}] 0] $key]
+    }
+    set order {}
+    foreach middle [lsort -integer -index 0 $middles] {
+        foreach member [dict get $groups [lindex $middle 1]] { lappend order [lindex $member 1] }
+    }
+    return $order
+}
+
 proc stitch_domain {clock first chains} {
     set block [ord::get_db_block]
     set flops {}
@@ -26,7 +53,7 @@ proc stitch_domain {clock first chains} {
     set total [llength $flops]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set port  [expr {$first + $chain}]
-        set order [scan_order_u [lrange $flops [expr {$chain * $total / $chains}] \
+        set order [scan_order_by_clock [lrange $flops [expr {$chain * $total / $chains}] \
             [expr {($chain + 1) * $total / $chains - 1}]] 2.16]
         set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
         foreach flop $order {
