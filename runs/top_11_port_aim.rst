@@ -102,6 +102,44 @@ stays the densest part of the die: x = 0 to 10 um, y = 160 to 220 um at
 87 to 100% of the area, mostly u_window's cells, the tree's buffers and
 hold cells, and the stage-1 registers.
 
+4. Detailed route
+=================
+
+``make top-gds top-views TOP_ROUTE_ITERATIONS=4
+TOP_ECO_ROUTE_ITERATIONS=3`` (5 router passes, 14 threads), after the
+rail vias (263 arrays added before the router): 25,665, 7,929, 6,635, 593
+and 189 violations after passes 0 to 4 (16.8, 20.5, 11.1, 7.7 and 6.2
+minutes, 62 minutes in all; peak 27.3 GB). Top run 10 left 2,993 after the
+same passes. Of the 189, 166 lie at the hub's west edge (x under 20 um,
+y = 160 to 220 um); 71 are end-of-line keep-outs, 45 metal spacing and 45
+shorts.
+
+On the router's database, extracted by ``extract.tcl`` before the ECO:
+setup -128.9 ps at SS (TNS -1.70 ns), hold -75.4 ps at SS and -39.8 ps
+at FF.
+
+5. ECO
+======
+
+The first ECO attempt listed 343 nets over 280 ps of slew, moved 52 pads
+on the tile and SRAM branches, 7 on port-register gates and leaves, moved
+4 stage-2 gates one stage up, upsized 4 clock drivers and buffered 52
+input ports, and then stopped in its hold step::
+
+    [WARNING STA-0363] pin 'pt_out_data[59]' not found.
+    [ERROR STA-2200] get_property object is null.
+
+An output port had missed hold, and the step took every endpoint for a
+cell pin. A miss at an output port now takes one delay cell after the
+driver of the port's net. The floorplan, placement and their scripts had
+changed by then (``pdn.tcl``, ``place.tcl``), so the ECO and the stages
+after it were run with the routed database held as it was: ``make -o
+build/gorai_dms/5_2_route.odb top-gds top-views TOP_ROUTE_ITERATIONS=4
+TOP_ECO_ROUTE_ITERATIONS=3``. A plain ``make`` had first rerun the
+floorplan with the new scripts (20 s) and was stopped in the placement,
+before it wrote anything; ``build/gorai_dms/2_floorplan.odb`` is now the
+new floorplan, not the one that top run 11 was placed on.
+
 Placement trial for the next run
 --------------------------------
 
@@ -121,3 +159,29 @@ cell area                  5,502 um2        5,517 um2
 
 The placement stage now uses 0.60; top run 11 itself was placed at 0.70
 (the placement of top run 9).
+
+Scan order trial for the next run
+---------------------------------
+
+The clock-tree stage was run in scratch folders on two placements at
+0.60, one with the chains in plain location order and one with each
+chain going clock net by clock net (``place.tcl``, ``scan_order_by_clock``:
+each net's flip-flops keep their order along the U, the nets follow the
+order of their middle flip-flop). 2 and 3 threads:
+
+==============================  ==============  ==============  ============
+tree stage                      top run 11      0.60, location  0.60, by
+                                (0.70)          order           clock net
+==============================  ==============  ==============  ============
+delay cells, rounds 1 to 3      2,232 / 875 /   2,052 / 610 /   548 / 271 /
+                                531             242             122
+hold buffers from repair        59              1,294           561
+setup WNS / TNS at SS           -201.5 ps /     -190.3 ps /     -167.2 ps /
+                                -0.79 ns        -0.57 ns        -0.27 ns
+hold WNS at FF                  +3.7 ps         +1.1 ps         +2.2 ps
+cell area                       6,211 um2       6,161 um2       5,935 um2
+densest 10 um bin, hub          99.7%           91.8%           89.0%
+==============================  ==============  ==============  ============
+
+The chains now go clock net by clock net. Neither trial went past the
+tree stage.
