@@ -42,11 +42,11 @@ report_slack before
 # database had 314 pins over it at SS, 142 of them the inputs of delay
 # cells on tile outputs that cross up to 120 um of other tiles to the
 # collector unbuffered (539 ps at SS from tile 6). The nets whose worst
-# load exceeds slew_limit at SS are listed here, on the extracted
+# load exceeds the limit at SS are listed here, on the extracted
 # parasitics before any edit, and get a buffer next to their driver
 # after the hold edits below (repair_design on the routed database
 # stopped with RSZ-0074, see below).
-set slew_limit 280.0
+set slew_limit 320.0
 set slew_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
@@ -327,6 +327,9 @@ foreach name $slew_nets {
         set step [ord::microns_to_dbu 1.0]
         set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
         set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        # One to 2.6 um out, in three columns, so that a tile edge's
+        # buffers do not all start on one spot of its channel
+        set step [expr {int($step * (1.0 + 0.8 * ($slew_buffers % 3)))}]
         switch $side {
             0 { set x [expr {[$box xMin] - $step}] }
             1 { set x [expr {[$box xMax] + $step}] }
@@ -345,7 +348,27 @@ puts "FIGURE eco_slew_buffers $slew_buffers"
 # fences (legalize.tcl). Holding the rest without that left no room in
 # the full fences (DPL-0017 on a trial ECO of top run 7).
 claim_new_cells
-legalize_changed {60 60} $eco_dir/failed.odb
+# If the slew buffers cannot all be legalized (DPL-0036 on 27 of tile
+# 2's, in the channel beside it, in top run 11's first full ECO attempt),
+# they come out again, and the ECO goes on without them.
+if {[catch {legalize_changed {60 60} $eco_dir/failed.odb} message]} {
+    puts "eco: legalization failed ($message); the $slew_buffers slew buffers come out"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *eco_slew_* [$inst getName]]} continue
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+    }
+    puts "FIGURE eco_slew_buffers_removed $slew_buffers"
+    set slew_buffers 0
+    legalize_changed {60 60} $eco_dir/failed.odb
+}
 global_connect
 
 # ======================================================================
