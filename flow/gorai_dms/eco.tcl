@@ -387,6 +387,7 @@ proc footprint {state} {
 set after [snapshot]
 set touched {}
 set swapped 0
+set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
@@ -396,12 +397,52 @@ foreach inst [[ord::get_db_block] getInsts] {
             continue
         }
     }
+    lappend changed $inst
+}
+# A cell that stands next to a changed one loses its nets' wires too: the
+# router's third pass of top run 11's ECO stopped with DRT-1231 (no access
+# point) on the SE pin of an untouched pass-through register. Cells are
+# found by row, in 2 um buckets, within 0.5 um of a changed cell.
+set bucket [ord::microns_to_dbu 2.0]
+set reach  [ord::microns_to_dbu 0.5]
+array unset by_bucket
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    lappend by_bucket([expr {[$box yMin]}],[expr {[$box xMin] / $bucket}]) $inst
+}
+set neighbours {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    for {set b [expr {$x0 / $bucket - 1}]} {$b <= $x1 / $bucket} {incr b} {
+        if {![info exists by_bucket([$box yMin],$b)]} continue
+        foreach other $by_bucket([$box yMin],$b) {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+            dict set neighbours [$other getName] $other
+        }
+    }
+}
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
     }
 }
+# A neighbour's clock nets keep their wires, so that the tree stays as
+# built.
+foreach inst [dict values $neighbours] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        dict set touched [$net getName] $net
+    }
+}
+puts "FIGURE eco_changed_cells [llength $changed]"
+puts "FIGURE eco_neighbour_cells [dict size $neighbours]"
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
