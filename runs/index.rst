@@ -214,6 +214,16 @@ area without taps. Records are in the files named.
      - --
      - --
      - checks_04_top_run10_eco.rst
+   * - top 11
+     - 2fc4330
+     - clock tree (port registers aimed at the mean), global route, rail vias, 5 router passes, ECO stopped three times (STA-2200, DPL-0036, DRT-1231), final without ECO, whole sign-off run: FAIL (record), 22 passed
+     - -128.9 ps
+     - -1.51 ns
+     - -39.8 ps (FF), -75.4 ps (SS)
+     - router count 1,990 (M6 over the tiles)
+     - 169 router violations, 10 DRC markers
+     - 6,279 um2
+     - top_11_port_aim.rst
    * - checks 2
      - 2fc4330
      - own checks on top run 9: scan shift, xprop and tile wells pass; flat timing, clock report; fences miss

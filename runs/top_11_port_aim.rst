@@ -140,6 +140,34 @@ floorplan with the new scripts (20 s) and was stopped in the placement,
 before it wrote anything; ``build/gorai_dms/2_floorplan.odb`` is now the
 new floorplan, not the one that top run 11 was placed on.
 
+The second attempt ran its edits to the end (905 delay cells, 64 BUFx2,
+13 misses kept for their setup slack, 343 slew buffers) and stopped in
+the legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 27 instances:
+    [INFO DPL-0035]  u_collect/eco_slew_27413860
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+All 27 were buffers of tile 2's outputs, started a micron east of its
+edge at y = 210 to 220 um, in the 4.32 um channel beside it, which held
+38 um2 of cells in its 108 um2 there. The slew buffers now serve only
+nets over the 320 ps limit, start in three columns 1 to 2.6 um from a
+tile's edge, and come out again, all of them, if the legalization fails,
+so that the ECO goes on without them.
+
+The third attempt listed 218 nets over 320 ps; the legalization failed
+again, on 11 of tile 2's buffers at y = 211 to 220 um, and all 218 came
+out (``eco: legalization failed (DPL-0036); the 218 slew buffers come
+out``); the ECO went on. Read on the failed database afterwards: hard
+placement blockages cover the channel's first and last 1.35 um on each
+side (x = 287.28 to 288.63 um and 290.25 to 291.6 um), so its rows are
+1.62 um wide and were full there. Tile 2's and tile 6's results can take
+no repeater between their edge and the collector in this floorplan: the
+channel is full and tile 3 or 7 stands in the way. The drive of a tile's
+output (the tile's own output buffers, sized for the tile SDC's 5 fF
+load) or wider tile channels would have to change.
+
 Placement trial for the next run
 --------------------------------
 
@@ -185,3 +213,50 @@ densest 10 um bin, hub          99.7%           91.8%           89.0%
 
 The chains now go clock net by clock net. Neither trial went past the
 tree stage.
+
+6. Final from the routed database and whole sign-off run
+========================================================
+
+With the ECO stopped and under two hours of the session left, the final
+stage took the routed database: ``make -o build/gorai_dms/5_2_route.odb
+top-gds top-views TOP_ROUTE_ITERATIONS=4 TOP_ECO_ROUTE_ITERATIONS=3
+TOP_FINAL_SOURCE=5_2_route``, then ``signoff run signoff/gorai_dms.toml``
+(signoff 1.6d, about 20 minutes): SIGNOFF FAIL, 22 checks passed; the
+failed ``record`` (hold slack moved from the ECO database's figure) was
+renewed by ``signoff run ... --record --only slack,routing``.
+
+==================  =====================================  =====================================
+item                top run 10, routed (no ECO)            top run 11, routed (no ECO)
+==================  =====================================  =====================================
+router violations   2,993                                  169 (42 shorts); 4 of 26 rule items
+                                                           pass
+DRC                 10 of 13 rule items fail               4 of 7 fail, 10 markers (M4.AUX.3 4,
+                                                           M4.S.2 2, M5.S.2 2, V4.S.1-2-3 2),
+                                                           all at x = 3 to 12 um, y = 171 to 194
+LVS shorts          144 (one VDD to VSS)                   28 (one VDD to a signal, one VSS to a
+                                                           signal, none between the rails)
+IR VDD / VSS        2.189% / 2.158%                        2.129% / 2.185%, both now at the
+                                                           repeaters wire853 and wire850 (36.67,
+                                                           138.5 um), no longer at the west edge
+setup, SS           -140.7 ps, 54 endpoints                -128.9 ps, 46 endpoints, -1.51 ns
+                                                           (u_tile_7/res_data[13] to
+                                                           u_collect/band_data[13])
+output setup, SS    -65.0 ps (scan_out[15])                -64.5 ps (scan_out[15]), 5 endpoints
+hold, SS / TT / FF  -74.1 / -53.5 / -44.7 ps               -75.4 / -55.1 / -39.8 ps (162, 293 and
+                                                           1,009 endpoints; the worst into the
+                                                           SRAM u_linebuf/g_buffer[4] ce_in)
+port skew, SS       91.7 ps (179 of 844)                   59.0 ps (98 of 844); TT 54.6 ps (75),
+                                                           FF 51.4 ps (28)
+clock slew, TT      115.8 ps on 121 pins                   112.9 ps on 80 pins
+signal slew, SS     312 pins                               278 pins; 52 inputs without a buffer
+power               159.18 mW                              158.37 mW
+cell area           6,290 um2                              6,279 um2
+==================  =====================================  =====================================
+
+The routed database of top run 11 has a seventeenth of top run 10's
+router violations, and the drop at the west edge is gone with the rail
+vias. Hold, the input-port buffers and part of the slew are what the ECO
+would take up (on top run 10 it met hold at every corner); it did not
+reach its end in this run (section 5). Tile 7's path to
+``u_collect/band_data[13]`` misses setup by 128.9 ps again; its cause
+was not read in this session.

@@ -13,11 +13,11 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 <img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
 The pictures show M1 to M7 of the routed tile (tile run 5) and of the
-routed top (top run 10: hub logic and SRAM pair columns in the west, two
+routed top (top run 11: hub logic and SRAM pair columns in the west, two
 rows of four tiles, the collector comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
 `_VSS.png` map the tile's static drop per rail (tile run 5), and
-`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 10);
+`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 11);
 `doc/images/gorai_dms_placed.png` is the placed top of top run 5.
 
 The specification is `doc/specification.rst`, the ports, registers and
@@ -37,24 +37,30 @@ the sign-off's rtl check can pair the front end's registers (top run 8).
 The design is not signed off. The tile is routed to GDS and signed off:
 its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6).
 
-The top was routed again in top run 10 from the placement of top run 9,
-with the clock branches of the tiles, SRAMs and port registers balanced
-on the global-route estimate, delay cells for every hold miss there, and
-a tile's hold cells on its own branch. Its router was bounded to 5
-passes and left 2,993 violations, all but 20 at the hub's west edge,
-where hold cells crowd the window builder's registers. The ECO stage then
-balanced the branches again on extracted parasitics, put delay cells on
-every hold miss and buffers on the input ports, and rerouted with 4
-passes. The whole sign-off run of that ECO database (top run 10, section
-8) passes rtl, equivalence, gate simulation, grid, placement, power and
-crossings among 22 checks; hold is met at every corner (+1.7 ps at FF).
-It fails routing (2,961 router violations, all at the hub's west edge),
-DRC (337 markers there), LVS shorts (129), setup (-20.7 ps at SS on 7
-endpoints, and -112.6 ps at the scan_out[14] port in the functional
-mode), clocks (port skew 77.0 ps against 47.3, clock slew 111.5 ps
-against 60), electrical (slew on 314 pins at SS) and IR (2.19% and 2.16%
-against 2.0%). Every open item stands in `signoff/pending` with its
-figure.
+The top was routed again in top run 11 from the placement of top runs 9
+and 10, with the port registers' clocks aimed at the mean arrival of all
+registers (input registers ahead of it), the rails of the west strip
+given the V1 arrays that the grid generator had left out, and 5 router
+passes: 169 router violations (top run 10: 2,993), nearly all at the
+hub's west edge. Its ECO stage stopped three times (STA-2200 at an
+output port, DPL-0036 on buffers beside tile 2, DRT-1231 in the router's
+third pass), each cause now handled in `flow/gorai_dms/eco.tcl`, and the
+final database was taken from the routed one. Its whole sign-off run
+(top run 11, section 6) passes rtl, equivalence, gate simulation, grid,
+placement, power and crossings among 22 checks, and fails routing, DRC
+(10 markers), LVS shorts (28), setup (-128.9 ps at SS, -64.5 ps at the
+scan_out[15] port in the functional mode), hold (-75.4 ps at SS, -39.8
+ps at FF, which the ECO met on top run 10), clocks (port skew 59.0 ps
+against 47.3, clock slew 112.9 ps against 60), electrical (slew on 278
+pins at SS, 52 unbuffered inputs) and IR (2.13% and 2.19% against 2.0%).
+Every open item stands in `signoff/pending` with its figure. Top run 10's
+ECO database, signed off before, met hold at every corner with 2,961
+router violations (`runs/top_10_branch_balance.rst`, section 8).
+
+The flow has moved on since top run 11 was placed: the placement stage
+now places at a density of 0.60 and stitches each scan chain clock net by
+clock net (a trial to the tree stage took its delay cells from 2,904 to
+941), and no top has yet been built end to end with these scripts.
 
 The following table gives the targets against the measured figures.
 
@@ -74,15 +80,15 @@ The following table gives the targets against the measured figures.
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources | tile run 5, top run 8 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
-| top setup and hold at global route | 0 | -18.5 ps at SS, hold -9.1 ps at SS and -25.2 ps at FF after repair (top run 9: -150.7 ps, -74.0 ps at FF) | top run 10 |
-| top setup and hold, routed (sign-off) | 0 | after the ECO: -20.7 ps at SS (7 endpoints) and -112.6 ps at scan_out[14]; hold +11.2 ps at SS, +1.7 ps at FF. Without the ECO: -140.7 ps, hold -74.1 ps at SS and -44.7 ps at FF | top run 10 |
-| top router violations | 0 | 2,993 after 5 passes: 2,973 at the hub's west edge, 15 in the collector column; 2,961 after the ECO's 4 passes | top run 10 |
+| top setup and hold at global route | 0 | -28.7 ps at SS, hold -9.3 ps at SS and -25.9 ps at FF after repair (top run 10: -18.5 ps, -25.2 ps at FF) | top run 11 |
+| top setup and hold, routed (sign-off) | 0 | top run 11, no ECO: -128.9 ps at SS (46 endpoints), hold -75.4 ps at SS and -39.8 ps at FF. Top run 10 after the ECO: -20.7 ps at SS and -112.6 ps at scan_out[14]; hold +11.2 ps at SS, +1.7 ps at FF | top runs 10 and 11 |
+| top router violations | 0 | 169 after 5 passes, nearly all at the hub's west edge (top run 10: 2,993, and 2,961 after its ECO) | top run 11 |
 | top clock insertion and skew, core_clk, SS | balanced against the tiles | 1,012.6 to 1,357.4 ps at the registers, 209.7 ps apart; SRAM pins 815 to 979 ps, tile pins 611 to 814 ps (`make clock-report`) | checks run 3 |
 | SLVT share | 35% at most | tile 0.2%, final top 15.0% of its own cells, 1.9% of all | checks run 3 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.193% (VDD) and 2.159% (VSS) after the ECO; sums by `check-targets` | top runs 8 and 10, checks run 3 |
-| power, peak workload | none given | 159.09 mW after the ECO (tiles at 4.53 mW each of it) | top run 10 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.129% (VDD) and 2.185% (VSS) with the rail vias (top run 10: 2.193% and 2.159%); sums by `check-targets` | top runs 8 and 11, checks run 4 |
+| power, peak workload | none given | 158.37 mW (tiles at 4.53 mW each of it) | top run 11 |
 | flat timing across both levels | 0 | on the ECO database: setup -71.4 ps at SS (the top on the views -113.1 ps), hold +11.2 ps at SS and -3.5 ps at FF (the top on the views +1.7 ps) | checks run 4 |
 
 The utilization targets are read as the floorplan's density; the routed
@@ -134,7 +140,12 @@ hand with `signoff run signoff/gorai_dms.toml`; the ECO's third attempt
 then ran to its end, and its final database was written with the
 default `TOP_FINAL_SOURCE` (`make top-gds top-views
 TOP_ROUTE_ITERATIONS=4 TOP_ECO_ROUTE_ITERATIONS=3`) and signed off by
-hand the same way. The top of
+hand the same way. Top run 11 was built with `make top-gds top-views
+TOP_ROUTE_ITERATIONS=4 TOP_ECO_ROUTE_ITERATIONS=3` from the clock tree to
+the routed database; after the floorplan and placement scripts had
+changed, its ECO attempts and its final stage ran with the routed
+database held (`make -o build/gorai_dms/5_2_route.odb ...`, the last with
+`TOP_FINAL_SOURCE=5_2_route`), and its sign-off run was started by hand. The top of
 top run 9 was built stage by stage with `TOP_ROUTE_ITERATIONS=3` and
 `TOP_FINAL_SOURCE=5_2_route` (no ECO). The top's
 first routed database was built stage by stage in top run 7, with the
