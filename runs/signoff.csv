@@ -26,11 +26,11 @@ gorai_dms,core_area_um2,110266
 gorai_dms,die_area_um2,110370
 gorai_dms,excepted_endpoints,340
 gorai_dms,exceptions,14
-gorai_dms,hold_slack_ns,0.001707
+gorai_dms,hold_slack_ns,-0.075353
 gorai_dms,max_delays_ns,33.9169
 gorai_dms,period_ns,0.9469
 gorai_dms,power_mw,159.426
-gorai_dms,setup_slack_ns,-0.11256
+gorai_dms,setup_slack_ns,-0.128853
 gorai_dms,synth_cells,25781
 gorai_dms,timed_endpoints,31276
-gorai_dms,wire_length_um,1.08498e+06
+gorai_dms,wire_length_um,1.07352e+06
