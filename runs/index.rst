@@ -224,6 +224,16 @@ area without taps. Records are in the files named.
      - 169 router violations, 10 DRC markers
      - 6,279 um2
      - top_11_port_aim.rst
+   * - checks 5
+     - 2fc4330
+     - own checks on top run 11: scan shift, four-state run, tile wells pass; flat timing, clock report; fences miss
+     - -94.0 ps flat (top -128.9 ps)
+     - -6.52 ns flat
+     - -39.8 ps flat at FF (top the same)
+     - --
+     - --
+     - --
+     - checks_05_top_run11.rst
    * - checks 2
      - 2fc4330
      - own checks on top run 9: scan shift, xprop and tile wells pass; flat timing, clock report; fences miss

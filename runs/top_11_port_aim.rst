@@ -258,5 +258,14 @@ router violations, and the drop at the west edge is gone with the rail
 vias. Hold, the input-port buffers and part of the slew are what the ECO
 would take up (on top run 10 it met hold at every corner); it did not
 reach its end in this run (section 5). Tile 7's path to
-``u_collect/band_data[13]`` misses setup by 128.9 ps again; its cause
-was not read in this session.
+``u_collect/band_data[13]`` misses setup by 128.9 ps again (sign-off's
+SS report): the tile's clock comes through 8 pads at 748.4 ps, 42 ps
+before the collector register's 790 ps, and its result passes an
+HB4xp67 from the tree stage (192.5 ps) and an HB2xp67 from the
+global-route stage (141.7 ps) before the collector's logic. Without the
+two cells the path would have about +205 ps. The tree stage chose the
+HB4xp67 against the 200 ps floor on placement parasitics, the
+global-route stage then added pads to the branch for hold and the HB2xp67
+on its own estimate, so that both stages repaired the same hold miss.
+Leaving a tile branch's hold to the branch balance of the global-route
+stage, with no delay cells at the tree stage, is the next change there.

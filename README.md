@@ -74,7 +74,7 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed | checks run 1, tile run 5 |
-| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final after the ECO: 65.9%, 83.2%, 58.4% (checks run 4). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 4 |
+| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 11: 65.3%, 83.1%, 58.2% (checks run 5). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 5 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources | tile run 5, top run 8 |
@@ -87,9 +87,9 @@ The following table gives the targets against the measured figures.
 | SLVT share | 35% at most | tile 0.2%, final top 15.0% of its own cells, 1.9% of all | checks run 3 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.129% (VDD) and 2.185% (VSS) with the rail vias (top run 10: 2.193% and 2.159%); sums by `check-targets` | top runs 8 and 11, checks run 4 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS); top 2.129% (VDD) and 2.185% (VSS) with the rail vias (top run 10: 2.193% and 2.159%); sums by `check-targets` | top runs 8 and 11, checks run 5 |
 | power, peak workload | none given | 158.37 mW (tiles at 4.53 mW each of it) | top run 11 |
-| flat timing across both levels | 0 | on the ECO database: setup -71.4 ps at SS (the top on the views -113.1 ps), hold +11.2 ps at SS and -3.5 ps at FF (the top on the views +1.7 ps) | checks run 4 |
+| flat timing across both levels | 0 | top run 11: setup -94.0 ps at SS (the top on the views -128.9 ps), hold -75.4 ps at SS and -39.8 ps at FF, the top's own (no ECO). Top run 10 after its ECO: -71.4 ps, hold -3.5 ps at FF | checks runs 4 and 5 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
@@ -154,7 +154,8 @@ taken from the routed database (`TOP_FINAL_SOURCE=5_2_route`), without
 the ECO stage. The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
 `check-targets`, `check-tile-wells`; `make xprop`; `make clock-report`) were run on the
-final databases of top run 10's ECO (`runs/checks_04_top_run10_eco.rst`),
+final databases of top run 11 (`runs/checks_05_top_run11.rst`), of top
+run 10's ECO (`runs/checks_04_top_run10_eco.rst`),
 of top run 10 without it (`runs/checks_03_top_run10.rst`) and of top
 run 9 (`runs/checks_02_top_run9.rst`), and first on the databases named
 in `runs/checks_01_scan_flat_targets.rst`.
