@@ -129,7 +129,7 @@ illegal macro or an unconnected supply), `signoff run --early` on the
 placed tile and on the synthesized top, the floorplan and scan-target
 check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
-an empty HOME passed in 1,083 s on the commits of top run 8.
+an empty HOME passed in 921 s on the commits of top run 11 (3acc336).
 
 `make signoff` has not yet been run from a clean checkout. The top of
 top run 10 was built stage by stage from the placement of top run 9 with
