@@ -110,6 +110,38 @@ source [file dirname [info script]]/clock_cells.tcl
 # leaves split (leaf_outliers.tcl)
 source [file dirname [info script]]/leaf_outliers.tcl
 
+# Long wires of the register tree get buffers every 60 um, as the tile
+# trunk does. One 152 um net (wire4924 on top run 13's tree) took 36 ps
+# at SS on placement parasitics and 43 to 62 ps on global routes of that
+# tree and of trials built from it, as the router chose its layers and
+# detours, and moved the registers below it against the rest by as much.
+# The repair picks BUFx2 to BUFx6f, some of them SLVT, whose delay
+# scales unlike the tree's own, so each new buffer becomes the tree's
+# BUFx12. The new buffers go to the nearest rows, since many of the
+# wires cross the tiles.
+set tree_cells {}
+foreach inst [$block getInsts] { dict set tree_cells [$inst getName] 1 }
+repair_clock_nets -max_wire_length 60
+set split_count 0
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {[dict exists $tree_cells [$inst getName]]} continue
+    $inst swapMaster $split_master
+    lassign [$inst getLocation] x y
+    lassign [trunk_snap [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    incr split_count
+}
+puts "long clock wires: $split_count buffers added"
+
+# They are legalized at once, so that the branches are balanced with the
+# wires that they will keep. Legalized only with the trunk's buffers (a
+# trial on top run 13's placement), they moved the registers' mean clock
+# 29 ps later at SS after the tile trunk had been set against it.
+claim_new_cells
+detailed_placement -max_displacement {100 100}
+
 # Gated and ungated branches (gate_balance.tcl)
 source [file dirname [info script]]/gate_balance.tcl
 

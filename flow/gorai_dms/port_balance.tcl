@@ -16,14 +16,20 @@ set late_limit      20.0
 # pass-through registers stood 6 ps after the mean at FF and missed hold
 # by 72 to 80 ps, and their hold buffers filled the hub's west edge to
 # 90% of its area (2,973 of its 2,993 router violations). Input
-# registers aim 30 ps ahead of the mean (15 ps at FF) and output
-# registers 5 ps after it, inside the port-skew window of 47.3 ps.
-set side_bias {input -30.0 output 5.0 both 0.0}
+# registers aim 15 ps ahead of the mean at FF, and 20 ps at SS, where
+# their early limit then keeps them 12 ps inside the port-skew window of
+# 47.3 ps (an aim of 30 ps let them stand 45 ps early). Output registers
+# aim a few picoseconds after the mean.
+set side_bias {
+    input  {slow -20.0 fast -15.0}
+    output {slow   5.0 fast   2.5}
+    both   {slow   0.0 fast   0.0}
+}
 
-# A buffer comes out above a late driver only where no port register
-# below it would then stand more than the early limit before its aim; a
-# removed buffer is taken as a pad's delay.
-set removal_step {slow 27.0 fast 15.0}
+# A buffer goes in or comes out only where no port register below it
+# would then pass a limit at either corner; each is taken as a pad's
+# delay.
+set buffer_step {slow 27.0 fast 15.0}
 
 # ======================================================================
 # Arrivals and port registers
@@ -37,7 +43,11 @@ proc core_arrivals {} {
     set arrival {}
     dict for {pin corners} [dict get $latencies core_clk] {
         set name [get_full_name $pin]
-        dict set arrival $name [dict map {corner time} $corners { expr {1e12 * $time} }]
+        set times [dict map {corner time} $corners { expr {1e12 * $time} }]
+        if {[info exists ::route_correction] && [dict exists $::route_correction $name]} {
+            set times [dict map {corner time} $times { expr {$time + [dict get $::route_correction $name $corner]} }]
+        }
+        dict set arrival $name $times
         set ::port_pin_object($name) $pin
     }
     return $arrival
@@ -139,20 +149,75 @@ proc bypass_buffer {inst} {
 }
 
 # ======================================================================
+# Route estimate
+# ======================================================================
+
+# The placement estimate takes every clock wire at the resistance of M5.
+# The router puts clock nets on M4 to M7 and takes the trunks round the
+# tiles, so that long branches come out faster or slower than estimated:
+# on top run 13's tree the ungated leaves of the west strip
+# (clkbuf_leaf_27_core_clk_regs) stood 26 ps ahead of the mean at SS on
+# placement parasitics and 68 ps ahead on a global route, where the
+# route stage found no slack for a pad. One global route is taken before
+# the rounds, and each register's arrival is corrected by its difference
+# from the placement estimate. The rounds change leaves only, not the
+# trunk wires that make the difference.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+global_route -allow_congestion -congestion_iterations 3
+estimate_parasitics -global_routing
+set routed [core_arrivals]
+estimate_parasitics -placement
+set placed [core_arrivals]
+set route_correction {}
+dict for {pin times} $placed {
+    if {![dict exists $routed $pin]} continue
+    dict set route_correction $pin [dict map {corner time} $times { expr {[dict get $routed $pin $corner] - $time} }]
+}
+# The route's guides are dropped, so that the database carries none
+# into the next stage.
+grt::clear_route_guides
+foreach net [[ord::get_db_block] getNets] { $net clearGuides }
+
+# Largest distance of the port registers from the mean, by corner
+proc port_distance {arrival ports} {
+    set found {}
+    foreach corner [dict keys [lindex $arrival 1]] {
+        set sum 0.0
+        dict for {pin times} $arrival { set sum [expr {$sum + [dict get $times $corner]}] }
+        set mean [expr {$sum / [dict size $arrival]}]
+        set worst 0.0
+        dict for {pin side} $ports {
+            set worst [expr {max($worst, abs([dict get $arrival $pin $corner] - $mean))}]
+        }
+        dict set found $corner [format %.1f $worst]
+    }
+    return $found
+}
+
+# ======================================================================
 # Balance rounds
 # ======================================================================
 
-# A leaf driver is early or late when its port registers' average lies
-# beyond the limit at the slow corner and beyond half of it at the fast
-# one, both from the register's aim. Early drivers get one plain buffer on their clock input in each
-# round, so that the added delay scales across corners like the tree's
-# own. Late drivers lose the nearest delay buffer above them, where every
-# port register below it is late too and no other register below it
-# comes within 30 ps of the clock's earliest.
+# Limits are from each register's aim, halved at FF. A leaf driver is
+# early when its port registers' average lies beyond the limit at either
+# corner and one more buffer brings the average nearer the mean at the
+# worse corner. An ungated leaf of long wires
+# (clkbuf_leaf_25_core_clk_regs, in a trial on top run 13's placement)
+# stood 50 ps before the mean at SS and 13 ps at FF on the route
+# estimate, as its wire delay shrinks less than the cells' towards FF.
+# A leaf driver is late when the average lies beyond the limit at both
+# corners. Early drivers get one plain buffer on their clock input in
+# each round, so that the added delay scales across corners like the
+# tree's own. Late drivers lose the nearest delay buffer above them,
+# where every port register below it is late too and no other register
+# below it comes within 30 ps of the clock's earliest.
 set block [ord::get_db_block]
 set arrival [core_arrivals]
 set ports [port_registers $arrival]
 puts "[dict size $ports] port registers of core_clk"
+puts "port registers from the mean on the route estimate, before: [port_distance $arrival $ports] ps"
 
 set inserted 0
 set passes 0
@@ -167,17 +232,17 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set mean($corner) [expr {$sum / [dict size $arrival]}]
     }
 
-    # Offsets from each register's aim, by leaf driver; at FF the aim and
-    # the limits are halved, as the tree's delays are.
+    # Offsets from each register's aim, by leaf driver
     set drivers {}
+    set distances {}
     dict for {pin side} $ports {
         set driver [leaf_driver $pin]
         if {$driver eq ""} continue
         set key [[$driver getInst] getName]
         foreach corner $corners {
-            set scale [expr {$corner eq "slow" ? 1.0 : 0.5}]
-            dict lappend drivers $key $corner [expr {[dict get $arrival $pin $corner] - $mean($corner) \
-                - $scale * [dict get $side_bias $side]}]
+            set distance [expr {[dict get $arrival $pin $corner] - $mean($corner)}]
+            dict lappend drivers $key $corner [expr {$distance - [dict get $side_bias $side $corner]}]
+            dict lappend distances $key $corner $distance
         }
     }
 
@@ -185,18 +250,25 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set late {}
     set worst 0.0
     dict for {key offsets} $drivers {
-        set all_early 1
+        set any_early 0
         set all_late 1
+        set now 0.0
+        set then 0.0
         foreach corner $corners {
             set values {}
             foreach {name value} $offsets { if {$name eq $corner} { lappend values $value } }
             set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
             set worst [expr {max($worst, abs([tcl::mathfunc::min {*}$values]), abs([tcl::mathfunc::max {*}$values]))}]
             set scale [expr {$corner eq "slow" ? 1.0 : 0.5}]
-            if {$average > -$scale * $early_limit} { set all_early 0 }
+            if {$average < -$scale * $early_limit} { set any_early 1 }
             if {$average < $scale * $late_limit} { set all_late 0 }
+            set values {}
+            foreach {name value} [dict get $distances $key] { if {$name eq $corner} { lappend values $value } }
+            set distance [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set now [expr {max($now, abs($distance))}]
+            set then [expr {max($then, abs($distance + [dict get $buffer_step $corner]))}]
         }
-        if {$all_early} { lappend early $key }
+        if {$any_early && $then < $now} { lappend early $key }
         if {$all_late} { lappend late $key }
     }
 
@@ -215,8 +287,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             if {[dict exists $ports $pin]} {
                 foreach corner $corners {
                     set scale [expr {$corner eq "slow" ? 1.0 : 0.5}]
-                    set aim [expr {$mean($corner) + $scale * [dict get $side_bias [dict get $ports $pin]]}]
-                    if {[dict get $arrival $pin $corner] - [dict get $removal_step $corner] - $aim \
+                    set aim [expr {$mean($corner) + [dict get $side_bias [dict get $ports $pin] $corner]}]
+                    if {[dict get $arrival $pin $corner] - [dict get $buffer_step $corner] - $aim \
                         < -$scale * $early_limit} { set fits 0 }
                 }
             } elseif {[dict get $arrival $pin slow] - 30.0 < $earliest} {
@@ -253,3 +325,4 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 puts "$inserted port balance buffers inserted"
+puts "port registers from the mean on the route estimate, after: [port_distance [core_arrivals] $ports] ps"
