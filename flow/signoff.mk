@@ -6,16 +6,25 @@ SIGNOFF ?= signoff
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
-# The tile's run stands in build/signoff/dms_tile, where the top's check
-# of its levels finds it. A check that fails does not stop the rest: run
-# with make -k, and read each report.
-signoff: signoff-tile signoff-top signoff-checks
+# Each level's run stands in build/signoff/NAME, where the top's check of
+# its levels finds the tile's. A failed run leaves NAME.failed beside its
+# folder and make goes on, so that the own checks, which read the
+# sign-off's parasitics, still run; the signoff target then fails.
+SIGNOFF_RESULTS = build/signoff
+
+signoff: signoff-checks
+	@failed=$$(ls $(SIGNOFF_RESULTS)/*.failed 2>/dev/null); \
+	if [ -n "$$failed" ]; then echo "not signed off:" $$failed; exit 1; fi
 
 signoff-tile: $(TILE_DIR)/views/dms_tile.lef $(TILE_DIR)/6_final.gds
-	$(SIGNOFF) run signoff/dms_tile.toml --out build/signoff/dms_tile
+	@mkdir -p $(SIGNOFF_RESULTS); rm -f $(SIGNOFF_RESULTS)/dms_tile.failed
+	$(SIGNOFF) run signoff/dms_tile.toml --out $(SIGNOFF_RESULTS)/dms_tile \
+	    || touch $(SIGNOFF_RESULTS)/dms_tile.failed
 
 signoff-top: signoff-tile $(TOP_DIR)/6_final.gds $(TOP_DIR)/views/gorai_dms.lef
-	$(SIGNOFF) run signoff/gorai_dms.toml --out build/signoff/gorai_dms
+	@rm -f $(SIGNOFF_RESULTS)/gorai_dms.failed
+	$(SIGNOFF) run signoff/gorai_dms.toml --out $(SIGNOFF_RESULTS)/gorai_dms \
+	    || touch $(SIGNOFF_RESULTS)/gorai_dms.failed
 
 # The project's own scripts: scan shift, flat timing, targets, the
 # four-state run and the clock trees of both levels
