@@ -184,8 +184,10 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 # router's patches in the loaded database.
 # The ECO's router passes; its first pass works over the whole die again,
 # about as long as the route stage's first (33 minutes on a trial ECO of
-# top run 9).
-TOP_ECO_ROUTE_ITERATIONS ?= 3
+# top run 9). Top run 13's ECO left 4,418, 851, 758 and 20 violations
+# after its 4 passes, still falling, with 4 minutes a pass at the end,
+# so 3 more passes follow.
+TOP_ECO_ROUTE_ITERATIONS ?= 6
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
 	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
