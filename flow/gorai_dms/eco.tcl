@@ -46,23 +46,34 @@ report_slack before
 # parasitics before any edit, and get a buffer next to their driver
 # after the hold edits below (repair_design on the routed database
 # stopped with RSZ-0074, see below).
-set slew_limit 320.0
+#
+# Sign-off's parasitics read slower than the ECO's own: top run 13's ECO
+# saw one net over the limit and sign-off 36 pins (the driver pins of 33
+# INVx1 on output ports and 3 HB1xp67 on SRAM inputs, up to 426 ps). A
+# net is listed at 280 ps, at its driver's pin as well as its loads.
+set slew_limit 280.0
 set slew_nets {}
+set port_slew_drivers {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set worst 0.0
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq ""} continue
         set slew [get_property $pin slew_max]
         if {$slew > $worst} { set worst $slew }
     }
-    if {$worst > $slew_limit} { lappend slew_nets [$net getName] }
+    if {$worst <= $slew_limit} continue
+    if {[llength [$net getBTerms]]} {
+        lappend port_slew_drivers [$driver getInst]
+    } else {
+        lappend slew_nets [$net getName]
+    }
 }
 puts "FIGURE eco_slew_nets [llength $slew_nets]"
+puts "FIGURE eco_port_slew_nets [llength $port_slew_drivers]"
 
 # ======================================================================
 # Edits
@@ -180,6 +191,27 @@ foreach pin [sta::all_registers -clock_pins] {
     puts "eco: clock driver $name $master to [dict get $clock_upsizes $master]"
 }
 puts "FIGURE eco_clock_drivers_upsized [dict size $upsized]"
+
+# An output port takes no buffer from the step below, so its driver is
+# upsized one step in its own flavour.
+set port_upsizes {INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f}
+set port_drivers_upsized 0
+foreach inst $port_slew_drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_(L|R|SL))$} $master -> base flavour]} continue
+    if {![dict exists $port_upsizes $base]} {
+        puts "eco: port driver [$inst getName] ($master) has no larger size here"
+        continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} {
+        puts "eco: port driver [$inst getName] not found by the timer"
+        continue
+    }
+    replace_cell $cell [dict get $port_upsizes $base]_$flavour
+    incr port_drivers_upsized
+}
+puts "FIGURE eco_port_drivers_upsized $port_drivers_upsized"
 
 # Input ports: every switching input must meet a buffer first. Repair
 # and hold buffers (HB cells) give most of them one, but cfg_req, mos_sof
