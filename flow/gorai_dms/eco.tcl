@@ -98,6 +98,32 @@ remember_placement
 
 global_route -start_incremental
 
+# Input ports: every switching input must meet a buffer first. Repair
+# and hold buffers (HB cells) give most of them one, but cfg_req, mos_sof
+# and mos_valid drove logic directly (top run 7). The buffers go in ahead
+# of the setup repair, which then sees their delay: in top run 13 the
+# buffer on mos_valid came after it and took the clock gate enable of
+# u_front's descriptor 1 from +6.4 to -30.6 ps at SS.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {core_clk cfg_clk}} continue
+    set loads {}
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {$buffered || ![llength $loads]} continue
+    set tag [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $loads \
+        -buffer_name ${tag}_port_buffer -net_name ${tag}_port
+    incr port_buffers
+}
+puts "FIGURE eco_port_buffers $port_buffers"
+
 # Setup: threshold swaps and upsizing on the worst paths, no new buffers
 repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -skip_size_down
@@ -212,29 +238,6 @@ foreach inst $port_slew_drivers {
     incr port_drivers_upsized
 }
 puts "FIGURE eco_port_drivers_upsized $port_drivers_upsized"
-
-# Input ports: every switching input must meet a buffer first. Repair
-# and hold buffers (HB cells) give most of them one, but cfg_req, mos_sof
-# and mos_valid drove logic directly (top run 7).
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {core_clk cfg_clk}} continue
-    set loads {}
-    set buffered 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
-    }
-    if {$buffered || ![llength $loads]} continue
-    set tag [string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $loads \
-        -buffer_name ${tag}_port_buffer -net_name ${tag}_port
-    incr port_buffers
-}
-puts "FIGURE eco_port_buffers $port_buffers"
 
 # Hold: in front of every endpoint that has less than the margin at
 # either corner and enough setup slack at SS to pay for it, one delay
