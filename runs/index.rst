@@ -256,14 +256,24 @@ area without taps. Records are in the files named.
      - top_12_density_chains.rst
    * - top 13
      - 2fc4330
-     - make signoff from a clean clone (6c55f34), first sitting: tile to views and sign-off, top to detailed route (5 passes)
-     - -14.0 ps (global route)
-     - -0.01 ns
-     - -27.3 ps (FF, global route)
+     - make signoff from a clean clone (6c55f34) in two sittings: tile to views and PASS, top to GDS, views and whole sign-off: FAIL (ir row to remove, record), 21 passed
+     - -16.5 ps
+     - -0.02 ns
+     - met (+2.0 ps at FF)
      - router count 2,533
-     - 25 router violations
-     - 5,903 um2
+     - 20 router violations after the ECO, 7 DRC markers
+     - 5,908 um2
      - top_13_clean_build.rst
+   * - checks 7
+     - 2fc4330
+     - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss
+     - -43.0 ps flat (top -15.0 ps on its views)
+     - -0.11 ns flat
+     - met flat (+2.0 ps at FF)
+     - --
+     - --
+     - --
+     - checks_07_top_run13.rst
    * - checks 6
      - 2fc4330
      - own checks on top run 12: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; hub and west-strip fences miss

@@ -12,12 +12,12 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 <img src="doc/images/dms_tile_routed.png" width="120" alt="routed dms_tile">
 <img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
-The pictures show M1 to M7 of the routed tile (tile run 5) and of the
-routed top (top run 12: hub logic and SRAM pair columns in the west, two
+The pictures show M1 to M7 of the routed tile (tile run 6) and of the
+routed top (top run 13: hub logic and SRAM pair columns in the west, two
 rows of four tiles, the collector comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
-`_VSS.png` map the tile's static drop per rail (tile run 5), and
-`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 12);
+`_VSS.png` map the tile's static drop per rail (tile run 6), and
+`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 13);
 `doc/images/gorai_dms_placed.png` is the placed top of top run 5.
 
 The specification is `doc/specification.rst`, the ports, registers and
@@ -38,27 +38,28 @@ The design is not signed off. The tile is routed to GDS and signed off:
 its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6, and
 tile run 6 with buffered outputs).
 
-Top run 12 is the first top built end to end from the floorplan by one
-make (`make top-gds top-views`), with placement at a density of 0.60,
-scan chains stitched clock net by clock net and the rail vias. Its ECO
-ran to its end: 99 router violations (the route stage left 20). Its
-whole sign-off run (top run 12, section 3) passes 22 checks and fails
-routing, DRC (2 markers), LVS shorts (7), IR on VSS (2.140% against
-2.0%; VDD 1.993% passes), setup (-344.3 ps at SS on tile 2's results,
--7.5 ps at the scan_out[7] port in the functional mode), hold (-3.8 ps
-at TT, -10.8 ps at FF on 3 endpoints; met at SS), clocks (port skew 78.7
-ps against 47.3, clock slew 136.7 ps against 60) and electrical (slew on
-273 pins at SS, 2 capacitance misses). Every open item stands in
-`signoff/pending` with its figure.
+Top run 13 is the first `make signoff` from a clean checkout: a clone
+of commit 6c55f34 with an empty build folder, built in two sittings on
+the same clone (`runs/top_13_clean_build.rst`). It carries the tile's
+output buffers (tile run 6), the tree stage's leaf step and one more M5
+pair at the hub's east edge. The tile's run in it ends SIGNOFF PASS. The
+top's whole run passes 21 checks, IR included (VDD 1.682%, VSS 1.756%),
+and fails routing (20 router violations after the ECO), DRC (7
+markers), LVS shorts (5), setup (-16.5 ps at SS on the input mos_valid
+into a clock gate enable; hold met at every corner), clocks (port skew
+64.8 ps at SS against 47.3; clock slew 33.8 ps passes) and electrical
+(slew on 36 pins at SS, 33 of them output-port drivers). Its `ir` and
+`record` items fail only because the pending row for IR is no longer
+needed and the recorded figures were top run 12's; both are renewed.
+Every open item stands in `signoff/pending` with its figure.
 
-Three changes were judged on top run 12's databases and are not yet
-signed off at the top: a buffer at every tile output (tile run 6, which
-takes the top's slew misses on the same nets from 233 pins to 16), the
-tree stage's leaf step (no clock pin over 60 ps on a trial, against 84),
-and one more M5 pair at the hub's east edge for the drop there. Top run
-13 carries all three: it is `make signoff` from a clean clone of commit
-6c55f34, built so far from an empty build folder through the top's
-detailed route (`runs/top_13_clean_build.rst`).
+Four changes were judged on top run 13's databases and are not yet
+signed off (section 4 of its record): the tree stage balances the port
+registers on a global-route estimate and buffers tree wires over 60 um
+(on run 13's placement, port skew on a global route 36.0 ps at SS
+against 68.2); the ECO buffers input ports ahead of its setup repair,
+lists slew at 280 ps at driver pins and upsizes output-port drivers; and
+the ECO's router takes 7 passes. Top run 14 carries them.
 
 The following table gives the targets against the measured figures.
 
@@ -71,23 +72,23 @@ The following table gives the targets against the measured figures.
 | four-state run, control outputs known after reset | no X | pass | function run 2 |
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
-| tile utilization | 58% | 58.0% placed, 61.2% routed | checks run 1, tile run 5 |
-| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 12: 62.8%, 83.1%, 52.5% (checks run 6). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 6 |
+| tile utilization | 58% | 58.0% placed, 61.2% routed; 61.5% with buffered outputs | checks run 1, tile run 5, checks run 7 |
+| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources. With buffered outputs: PASS, 26 checks, setup +7.8 ps, hold +6.5 ps | tile run 5, top run 8, tile run 6 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
 | top setup and hold at global route | 0 | -23.3 ps at SS, hold -6.2 ps at SS and -6.0 ps at FF after repair (top run 11: -28.7 ps, -25.9 ps at FF); top run 13: -14.0 ps, hold -0.9 ps at SS and -27.3 ps at FF | top runs 12 and 13 |
-| top setup and hold, routed (sign-off) | 0 | top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top runs 11 and 12 |
-| top router violations | 0 | 20 after 5 passes, 99 after the ECO's 4 (top run 11: 169, no ECO) | top run 12 |
-| top clock insertion and skew, core_clk, SS | balanced against the tiles | 811.8 to 1,117.3 ps at the registers, 305.5 ps apart (top run 11: 1,012.6 to 1,357.4 ps) (`make clock-report`) | checks run 6 |
-| SLVT share | 35% at most | tile 0.2%, final top 16.1% of its own cells, 1.9% of all | checks run 6 |
+| top setup and hold, routed (sign-off) | 0 | top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top runs 11 to 13 |
+| top router violations | 0 | 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top run 13 |
+| top clock insertion and skew, core_clk, SS | balanced against the tiles | 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks run 7, top run 13 |
+| SLVT share | 35% at most | tile 0.1%, final top 17.0% of its own cells, 1.8% of all | checks run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.993% (VDD) and 2.140% (VSS) (top run 11: 2.129% and 2.185%); sums by `check-targets` 2.09% and 2.25% | tile runs 5 and 6, top run 12, checks run 6 |
-| power, peak workload | none given | 157.30 mW (tiles at 4.53 mW each of it) | top run 12 |
-| flat timing across both levels | 0 | top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks runs 5 and 6 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | tile runs 5 and 6, top run 13, checks run 7 |
+| power, peak workload | none given | 157.08 mW (top run 12: 157.30 mW, tiles at 4.53 mW each of it) | top runs 12 and 13 |
+| flat timing across both levels | 0 | top run 13 after its ECO: setup -43.0 ps at SS on input port paths (the top on its views -15.0 ps; a flat session's mean clock arrival takes in the tiles' registers), data across the tiles' edge +152.4 ps and more, hold met at both corners. Top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks runs 5 to 7 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
@@ -131,23 +132,20 @@ an empty HOME passed in 1,302 s on commit 3669143 (the tile with output
 buffers; the first trial on it failed in the floorplan check, whose
 chain trace now follows a buffer).
 
-`make signoff` is being run from a clean checkout for the first time
-(top run 13): a clone of commit 6c55f34 with an empty build folder built
-the tile to its views and the top through detailed route (25 router
-violations after 5 passes) in a first sitting, and `make -k signoff` on
-the same clone and build folder takes the rest (ECO, final, views, both
-sign-off runs and the own checks), redoing no stage whose inputs are
-unchanged. Earlier
-tops were built stage by stage, the ECO stage held back or the routed
-database signed off where it stopped (top runs 7 to 11, see their
-records). Top run 12 was built by one make from the floorplan, with the
-tile and top synthesis of top run 11, and signed off by hand with
-`signoff run signoff/gorai_dms.toml`. The own checks
+`make signoff` has been run once from a clean checkout (top run 13): a
+clone of commit 6c55f34 with an empty build folder built the tile to its
+views and the top through detailed route in a first sitting, and `make
+-k signoff` on the same clone and build folder built the rest (ECO,
+final, views and both sign-off runs), redoing no stage whose inputs
+were unchanged. The whole flow took about 5.5 hours of machine time (3 h 46 min and 1 h 37 min), and the own checks 19 minutes.
+The top's run failed, and in that make the own checks depended on it
+and were skipped; they were run by hand on the same build (checks run
+7). Since commit c6e4a03 a failed sign-off run leaves NAME.failed in
+build/signoff and the own checks still run, and `make signoff` fails at
+the end. Earlier tops were built stage by stage (top runs 7 to 11) or by
+one make from the floorplan (top run 12). The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
-`check-targets`, `check-tile-wells`; `make xprop`; `make clock-report`) were run on the
-final databases of top run 12 (`runs/checks_06_top_run12.rst`), of top
-run 11 (`runs/checks_05_top_run11.rst`), of top
-run 10's ECO (`runs/checks_04_top_run10_eco.rst`),
-of top run 10 without it (`runs/checks_03_top_run10.rst`) and of top
-run 9 (`runs/checks_02_top_run9.rst`), and first on the databases named
-in `runs/checks_01_scan_flat_targets.rst`.
+`check-targets`, `check-tile-wells`; `make xprop`; `make clock-report`)
+were run on the final databases of top runs 9 to 13 (`runs/checks_02`
+to `checks_07`), and first on the databases named in
+`runs/checks_01_scan_flat_targets.rst`.
