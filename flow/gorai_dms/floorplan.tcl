@@ -426,7 +426,14 @@ set_io_pin_constraint -region top:[expr {$pair_column}]-[expr {$hub_width}] \
 set scan [concat scan_en [bus scan_in 21] [bus scan_out 21]]
 set_io_pin_constraint -region bottom:2-[expr {$hub_width - 2}] -pin_names $scan
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The grid's extra M5 pair at the hub's east edge (pdn.tcl) runs to the
+# top edge untrimmed, unlike the regular pairs, and in top run 13 it
+# shorted cfg_req and crowded cfg_wdata[11] and cfg_rdata[7]. No pin
+# goes within 0.3 um of it.
+set pair_west [expr {$hub_box_x - 0.452 - 0.06 - 0.3}]
+set pair_east [expr {$hub_box_x - 0.452 + 0.192 + 0.06 + 0.3}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+    -exclude top:$pair_west-$pair_east
 
 # ======================================================================
 # Power grid
