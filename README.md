@@ -128,16 +128,16 @@ illegal macro or an unconnected supply), `signoff run --early` on the
 placed tile and on the synthesized top, the floorplan and scan-target
 check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
-an empty HOME passed in 1,302 s on commit 3669143 (the tile with output
-buffers; the first trial on it failed in the floorplan check, whose
-chain trace now follows a buffer).
+an empty HOME passed in 1,637 s on commit 956884d (earlier: 1,302 s on
+3669143).
 
 `make signoff` has been run once from a clean checkout (top run 13): a
 clone of commit 6c55f34 with an empty build folder built the tile to its
 views and the top through detailed route in a first sitting, and `make
 -k signoff` on the same clone and build folder built the rest (ECO,
 final, views and both sign-off runs), redoing no stage whose inputs
-were unchanged. The whole flow took about 5.5 hours of machine time (3 h 46 min and 1 h 37 min), and the own checks 19 minutes.
+were unchanged. The whole flow took about 5.5 hours of machine time
+(3 h 46 min and 1 h 37 min), and the own checks 19 minutes.
 The top's run failed, and in that make the own checks depended on it
 and were skipped; they were run by hand on the same build (checks run
 7). Since commit c6e4a03 a failed sign-off run leaves NAME.failed in
