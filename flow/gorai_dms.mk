@@ -200,7 +200,8 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_2_route TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/before.spef \
 	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_2_route_extract.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route_extract.log; exit 1)
-	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
+	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	    TOP_FULL_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
 	    > $(TOP_LOGS)/5_3_eco.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_3_eco.log; exit 1)
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_3_eco TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/after.spef \

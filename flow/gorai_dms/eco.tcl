@@ -486,9 +486,27 @@ puts "FIGURE eco_threshold_swaps $swapped"
 puts "FIGURE eco_rerouted_nets [dict size $touched]"
 
 global_route -end_incremental -verbose -congestion_report_file $eco_dir/congestion.rpt
+write_db $eco_dir/edited.odb
+
+# The router can stop on a pin that has lost its access points
+# (DRT-1231): top run 14's ECO stopped in its third pass on the D pin of
+# u_window/memory_token[1], whose net it had not touched. The error does
+# not name the pin to the script, so every signal and clock wire is then
+# taken out, the guides are kept, and the whole die is routed again.
 if {[dict size $touched]} {
-    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-        -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+    if {[catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+                    -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -or_seed 1 -verbose 1} message]} {
+        puts "eco: detailed route stopped ($message); every wire is routed again"
+        set rerouted 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+        }
+        puts "FIGURE eco_full_reroute_nets $rerouted"
+        detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+            -droute_end_iter $::env(TOP_FULL_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+    }
 }
 check_placement -verbose
 check_antennas -report_file $build/reports/5_3_eco_antenna.rpt
