@@ -264,6 +264,26 @@ area without taps. Records are in the files named.
      - 20 router violations after the ECO, 7 DRC markers
      - 5,908 um2
      - top_13_clean_build.rst
+   * - top 14
+     - 2fc4330
+     - top run 13's placement; tree stage balanced on a global-route estimate with 60 um repeaters; ECO with port buffers ahead of setup repair, slew at driver pins, 7 router passes: ECO router stopped (DRT-1231) in its third pass, not signed off
+     - -14.1 ps (global route)
+     - -0.02 ns (global route)
+     - -0.5 ps (FF, global route)
+     - router count 2,307
+     - 41 router violations after the route stage
+     - 5,967 um2 (global route)
+     - top_14_port_route_estimate.rst
+   * - top 15
+     - 2fc4330
+     - from the floorplan with register-port pins off the hub-edge M5 pair, top run 14's tree stage and the ECO with its router fallback; built to detailed route
+     - -4.3 ps (global route)
+     - -0.00 ns (global route)
+     - met (global route, +1.7 ps at FF)
+     - router count 2,298
+     - route stage in progress
+     - 5,967 um2 (global route)
+     - top_15_pin_exclusion.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss

@@ -53,13 +53,21 @@ into a clock gate enable; hold met at every corner), clocks (port skew
 needed and the recorded figures were top run 12's; both are renewed.
 Every open item stands in `signoff/pending` with its figure.
 
-Four changes were judged on top run 13's databases and are not yet
-signed off (section 4 of its record): the tree stage balances the port
-registers on a global-route estimate and buffers tree wires over 60 um
-(on run 13's placement, port skew on a global route 36.0 ps at SS
-against 68.2); the ECO buffers input ports ahead of its setup repair,
-lists slew at 280 ps at driver pins and upsizes output-port drivers; and
-the ECO's router takes 7 passes. Top run 14 carries them.
+Four changes were judged on top run 13's databases (section 4 of its
+record): the tree stage balances the port registers on a global-route
+estimate and buffers tree wires over 60 um; the ECO buffers input ports
+ahead of its setup repair, lists slew at 280 ps at driver pins and
+upsizes output-port drivers; and the ECO's router takes 7 passes. Top
+run 14 built them on top run 13's placement
+(`runs/top_14_port_route_estimate.rst`). Its global route reads -14.1 ps
+at SS with hold near met, but its ECO's router stopped in the third pass
+on a pin without an access point (DRT-1231), so it was not signed off.
+The ECO's extraction still put the collector's output-gate registers 69
+ps from the port registers' mean before its branch step. The ECO now
+routes the whole die again when its router stops (not yet run), and the
+floorplan keeps the register-port pins off the hub-edge M5 pair, which
+shorted cfg_req in top run 13. Top run 15 carries both from the
+floorplan (`runs/top_15_pin_exclusion.rst`).
 
 The following table gives the targets against the measured figures.
 
