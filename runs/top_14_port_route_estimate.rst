@@ -83,15 +83,34 @@ run past the end of the sitting.
 Port balance on a route estimate
     The estimate fixed the leaves that stood early in top run 13
     (u_front's descriptor and queue registers), but the collector's
-    output-gate branch came out about 35 ps later on the detailed
-    route's extraction than on the estimate. The balance on a global
-    route is not enough by itself for the branches in the east column;
-    the ECO's branch step remains the last correction. Open.
+    output-gate branch came out later on the detailed route's
+    extraction than on the estimate. Timed at SS on the global-route
+    database with its estimate and on the routed database with the
+    ECO's SPEF, the mean clock arrival of all 5,750 core_clk registers
+    fell from 977.9 to 904.7 ps, and the 214 output-gate registers went
+    from +2.4 to +38.6 ps against it. Layers and lengths of the clock
+    nets agree within about 3%: the difference is the extracted RC. The
+    M6 trunk legs of that branch, which run beside the tiles' output
+    bus and the parallel trunk of the ungated registers at minimum
+    spacing, extract at 0.21 to 0.26 fF/um (estimate 0.176, up to 91% of
+    it coupling), while clear M5 and M4 nets extract below the
+    estimate (clknet_1_0_1_core_clk 0.088 against 0.172 fF/um). Three
+    nets account for most of it: net4985 (M6, 93 um, 11.5 to 17.7 ps),
+    net4964 (M5 and M6, 113 um, 18.8 to 24.9 ps) and
+    clknet_1_1_0_core_clk (M6, 65 um, 7.1 to 13.9 ps). The tree
+    builder's double-spacing rule is on 169 of the tree's nets, none of
+    these three among them, and the flow assigns no rule of its own.
+    Open; a double-spacing rule on every trunk net is the next step.
 
 Hold work in the ECO
-    The ECO's hold step added six times top run 13's delay cells, with
-    similar hold figures before it. The clock edits of its branch step
-    come first and were larger here; the cause was not analysed.
+    On the routed database with the ECO's SPEF, 698 endpoints had less
+    than the ECO's 6 ps hold margin at FF before any edit, which matches
+    its 697 cells. They are register-to-register paths between clock
+    gates whose skew grew from the estimate to the extraction by the
+    same mechanism: 335 of them from u_window's mean gate (-20 to -56 ps
+    against the mean) to its guide gates (+17 to +35 ps), 65 in u_regs'
+    staging, 18 from u_window's frame gate to u_seq's settings gate
+    (-29.7 ps). They do not come from the ECO's own clock edits.
 
 Router stop (``eco.tcl``, commit dfa67a7)
     The ECO now writes its edited database before the router
