@@ -63,7 +63,10 @@ run 14 built them on top run 13's placement
 at SS with hold near met, but its ECO's router stopped in the third pass
 on a pin without an access point (DRT-1231), so it was not signed off.
 The ECO's extraction still put the collector's output-gate registers 69
-ps from the port registers' mean before its branch step. The ECO now
+ps from the port registers' mean before its branch step, and left 698
+endpoints under its hold margin at FF. Both come from coupling on M6
+clock trunk legs beside the tiles' output bus, which the global-route
+estimate does not see and which carry no non-default rule. The ECO now
 routes the whole die again when its router stops (not yet run), and the
 floorplan keeps the register-port pins off the hub-edge M5 pair, which
 shorted cfg_req in top run 13. Top run 15 carries both from the
