@@ -276,12 +276,12 @@ area without taps. Records are in the files named.
      - top_14_port_route_estimate.rst
    * - top 15
      - 2fc4330
-     - from the floorplan with register-port pins off the hub-edge M5 pair, top run 14's tree stage and the ECO with its router fallback; built to detailed route
+     - from the floorplan with register-port pins off the hub-edge M5 pair, top run 14's tree stage and the ECO with its router fallback; built through detailed route
      - -4.3 ps (global route)
      - -0.00 ns (global route)
      - met (global route, +1.7 ps at FF)
      - router count 2,298
-     - route stage in progress
+     - 44 router violations after the route stage, none at the top edge
      - 5,967 um2 (global route)
      - top_15_pin_exclusion.rst
    * - checks 7

@@ -33,9 +33,24 @@ global route, setup SS       -14.0 ps         -14.1 ps         -4.3 ps
 global route, hold SS / FF   -0.9 / -27.3 ps  +5.9 / -0.5 ps   +8.1 / +1.7 ps
 global route overflow        2,533            2,307            2,298
 cell area at global route    5,903 um2        5,967 um2        5,967 um2
+router violations, passes    21,723, 5,059,   22,101, 5,131,   21,792, 4,953,
+0 to 4                       3,756, 241, 25   4,197, 377, 41   3,827, 284, 44
+route time, peak memory      59 min, 25.6 GB  69 min, 25.9 GB  47 min, 25.6 GB
 ===========================  ===============  ===============  ===============
 
 On the tree stage's global-route estimate the port registers stood 39.0
 ps (SS) and 26.4 ps (FF) from their mean at most; the global-route
 stage's own check read 45.0 ps. No top-edge pin stands within 0.25 um
 of an M5 strap that reaches the edge.
+
+None of the 44 router violations after the route stage is at the top
+edge (top run 13 had 3 there after its ECO). They lie at the die's west
+edge (x = 0 to 40 um, y = 100 to 120 um, 21 of them) and at the
+collector's east edge (x = 360 to 380 um, y = 160 to 220 um, 21).
+
+2. Not run yet
+==============
+
+The ECO, fill, GDS, views, both sign-off runs and the own checks follow
+with ``make -k signoff`` on the same worktree and build folder. The
+ECO's router fallback has not run on any build.
