@@ -46,7 +46,8 @@ of an M5 strap that reaches the edge.
 None of the 44 router violations after the route stage is at the top
 edge (top run 13 had 3 there after its ECO). They lie at the die's west
 edge (x = 0 to 40 um, y = 100 to 120 um, 21 of them) and at the
-collector's east edge (x = 360 to 380 um, y = 160 to 220 um, 21).
+collector's east edge (x = 360 to 380 um, y = 160 to 220 um, 21), and
+2 in the hub (x = 60 to 80 um).
 
 2. Not run yet
 ==============

@@ -70,7 +70,10 @@ estimate does not see and which carry no non-default rule. The ECO now
 routes the whole die again when its router stops (not yet run), and the
 floorplan keeps the register-port pins off the hub-edge M5 pair, which
 shorted cfg_req in top run 13. Top run 15 carries both from the
-floorplan (`runs/top_15_pin_exclusion.rst`).
+floorplan (`runs/top_15_pin_exclusion.rst`). It is built through
+detailed route: -4.3 ps at SS at global route with hold met, and 44
+router violations after the route stage, none at the top edge. Its ECO
+and sign-off have not run.
 
 The following table gives the targets against the measured figures.
 
