@@ -49,9 +49,42 @@ edge (x = 0 to 40 um, y = 100 to 120 um, 21 of them) and at the
 collector's east edge (x = 360 to 380 um, y = 160 to 220 um, 21), and
 2 in the hub (x = 60 to 80 um).
 
-2. Not run yet
-==============
+2. ECO
+======
 
-The ECO, fill, GDS, views, both sign-off runs and the own checks follow
-with ``make -k signoff`` on the same worktree and build folder. The
-ECO's router fallback has not run on any build.
+``make -k signoff`` was started on the same worktree and build folder
+(the tile's sign-off in it ended SIGNOFF PASS, 26 checks). Figures from
+the ECO's log (``5_3_eco.log``):
+
+- on its own extraction of the routed database: setup +4.4 ps at SS,
+  hold -2.6 ps at SS and -22.4 ps at FF.
+- it buffered 53 input ports ahead of the setup repair, which then
+  took the worst path (mos_valid to u_front's descriptor-0 clock-gate
+  enable) from -38.4 to +10.1 ps with 4 resized cells. It upsized 64
+  output-port drivers, buffered 8 nets for slew, and added 556 hold
+  delay cells and 8 hold buffers (top run 14: 660).
+- port registers stood up to 72.9 ps from their mean at SS before its
+  branch step: the pass-through's stage-2 gates and leaves at +36 to
+  +52 ps and the collector's output leaves at +34 to +49 ps, the same
+  late east column as in top run 14. The branch step moved 2 gates and
+  7 leaves; several leaves stayed at 48 to 52 ps with no pad left to
+  take out.
+- 1,406 changed cells and 3,632 neighbours gave 6,590 nets to reroute.
+  The router left 14,726 and then 1,634 violations after its first two
+  passes, and stopped in the third with DRT-1231 on the D pin of
+  u_window/memory_token[1], the same pin as in top run 14. That cell
+  stands at (20.03, 230.04) um in both runs, and the ECO had not moved
+  it or its neighbours.
+- the fallback of commit dfa67a7 then ran for the first time: it took
+  out the wires of 32,330 nets and began to route the whole die again
+  from the guides. The fallback was stopped by hand after its first
+  pass had started, to give the machine's memory to top run 16's
+  detailed route (two routers do not fit in 47 GB side by side).
+
+3. Not run
+==========
+
+Fill, GDS, views, the top's sign-off and the own checks were not run on
+this build. The fallback's routing is unproven; with the route stage's
+5 passes it would end near the route stage's 44 violations, so it now
+takes the ECO's passes (``TOP_ECO_ROUTE_ITERATIONS``).
