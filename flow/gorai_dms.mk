@@ -130,7 +130,8 @@ $(TOP_DIR)/4_groute.odb: $(TOP_STAMPS)/groute
 
 TOP_CTS_INPUTS = $(TOP_DIR)/3_place.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/cts.tcl flow/gorai_dms/fences.tcl \
                  flow/gorai_dms/port_balance.tcl flow/gorai_dms/clock_cells.tcl flow/gorai_dms/leaf_outliers.tcl flow/gorai_dms/gate_balance.tcl \
-                 flow/gorai_dms/tile_trunk.tcl flow/gorai_dms/hold_cells.tcl flow/gorai_dms/legalize.tcl
+                 flow/gorai_dms/tile_trunk.tcl flow/gorai_dms/hold_cells.tcl flow/gorai_dms/legalize.tcl \
+                 flow/gorai_dms/clock_rule.tcl
 
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 	@flow/common/stamp.py $@ $(TOP_CTS_INPUTS)
@@ -145,7 +146,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 
 TOP_GRT_INPUTS = $(TOP_DIR)/4_cts.odb $(TOP_COMMON_INPUTS) flow/gorai_dms/grt.tcl flow/gorai_dms/fences.tcl \
                  flow/gorai_dms/congestion.tcl flow/gorai_dms/pictures.py flow/gorai_dms/legalize.tcl \
-                 flow/gorai_dms/hold_cells.tcl flow/gorai_dms/branch_balance.tcl
+                 flow/gorai_dms/hold_cells.tcl flow/gorai_dms/branch_balance.tcl flow/gorai_dms/clock_rule.tcl
 
 $(TOP_STAMPS)/grt: $(TOP_DIR)/4_cts.odb FORCE
 	@flow/common/stamp.py $@ $(TOP_GRT_INPUTS)
@@ -192,7 +193,7 @@ TOP_ECO_ROUTE_ITERATIONS ?= 6
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
 	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	    TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_2_route.odb \
-	    $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl flow/gorai_dms/eco.tcl flow/gorai_dms/fences.tcl \
+	    $(TOP_COMMON_INPUTS) flow/gorai_dms/extract.tcl flow/gorai_dms/eco.tcl flow/gorai_dms/clock_rule.tcl flow/gorai_dms/fences.tcl \
 	    flow/gorai_dms/legalize.tcl flow/gorai_dms/branch_balance.tcl flow/gorai_dms/port_gate_hop.tcl
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco

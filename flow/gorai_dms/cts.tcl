@@ -10,6 +10,7 @@ read_constraints $::env(TOP_FUNC_SDC)
 set_top_wire_rc
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/legalize.tcl
+source [file dirname [info script]]/clock_rule.tcl
 
 proc report_stage {title} {
     puts "\n==== $title"
@@ -227,6 +228,9 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
     -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $reports/4_cts_hold.rpt
+
+# Double spacing on the trunk nets, for the router (clock_rule.tcl)
+clock_trunk_rule
 
 write_db $build/4_cts.unchecked.odb
 check_placement -verbose

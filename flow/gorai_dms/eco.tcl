@@ -11,6 +11,7 @@ set eco_dir $build/eco
 file mkdir $eco_dir
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/legalize.tcl
+source [file dirname [info script]]/clock_rule.tcl
 
 # ======================================================================
 # Extracted timing
@@ -485,6 +486,8 @@ foreach net [dict values $touched] {
 puts "FIGURE eco_threshold_swaps $swapped"
 puts "FIGURE eco_rerouted_nets [dict size $touched]"
 
+# New clock buffers' trunk nets get the double-spacing rule (clock_rule.tcl).
+clock_trunk_rule
 global_route -end_incremental -verbose -congestion_report_file $eco_dir/congestion.rpt
 write_db $eco_dir/edited.odb
 

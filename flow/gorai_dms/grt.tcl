@@ -11,6 +11,7 @@ set_top_wire_rc
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/legalize.tcl
 source [file dirname [info script]]/congestion.tcl
+source [file dirname [info script]]/clock_rule.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -91,6 +92,8 @@ set hold_cell_all 1
 set hold_cell_parasitics -global_routing
 source [file dirname [info script]]/hold_cells.tcl
 claim_new_cells
+# The branch and port balance buffers' nets get the trunk rule too.
+clock_trunk_rule
 global_route -start_incremental
 legalize_changed {60 60} $build/5_1_grt.failed.odb
 global_connect
