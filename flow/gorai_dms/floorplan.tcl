@@ -99,6 +99,12 @@ set west_stage_width [snap [expr {2 * $flop_width + $endcap_width}] 0.054]
 set hub_box_x    [snap [expr {$west_stage_width + $member_area(hub) / $utilization / ($die_height - $hub_box_y) + $endcap_width}] 0.054]
 set west_column  [expr {max($pair_column, $hub_box_x)}]
 set hub_width    [expr {$west_column + $pair_column}]
+# The box sized at 54% from the synthesis came out at 62.5% on the final
+# top of run 13, with the clock tree, repair and hold cells, and 21 of
+# top run 15's 44 router violations stood in it by the SRAMs' read data.
+# It takes the west column's whole width (33.9 to 40.9 um on top run
+# 15's floorplan), which changes no macro.
+set hub_box_x    $west_column
 
 set tiles_x      [snap [expr {$hub_width + 0.5}] $macro_grid]
 set tile_pitch   [snap [expr {$tile_width + $tile_channel}] $macro_grid]
@@ -179,9 +185,10 @@ set east_top [expr {$level_2 + $bank_height + $halo}]
 
 # Hub and pass-through stage 1: the box over the west column, with stage 1
 # in a strip along the west edge, two scan flops wide after the end cap
-# The strip is filled to 40% only: the hold buffers of the 257 input
-# paths stand in it too, and at 54% it reached 83% (top run 7).
-set west_stage_fill  0.40
+# The strip is filled to 25% only: the hold buffers of the 257 input
+# paths stand in it too. At 54% it reached 83% (top run 7), and at 40%
+# 83.1% again on the final top of run 13.
+set west_stage_fill  0.25
 set west_stage_high  [snap [expr {$member_area(west_stage) / $west_stage_fill / ($west_stage_width - $endcap_width)}] $row_height]
 set west_stage_y     [snap [expr {($hub_box_y + $die_height - $west_stage_high) / 2}] $row_height]
 set west_stage_box   [list 0 $west_stage_y $west_stage_width [expr {$west_stage_y + $west_stage_high}]]
@@ -193,7 +200,7 @@ set pin_channels [list \
     [list [expr {$east_x + $sram_width}] 0 [expr {$east_x + $sram_width + $pin_channel}] $east_top]]
 
 # Collector and pass-through stage 2: the east column, as a comb of
-# stripes over the whole height, filled to 45% only. Every one of the
+# stripes over the whole height, filled to 40% only. Every one of the
 # 1,536 result bits drops from M6 to a cell pin here, and at 15 um wide
 # and 54% the stripes' M2 to M4 could not be routed (top run 7). The 8 x 192 result bits leave the tiles'
 # east edges over the full height of both rows, and a collector packed
@@ -202,7 +209,10 @@ set pin_channels [list \
 set collector_x       [snap [expr {$tiles_end + 0.5}] 0.054]
 set collector_width   [expr {$die_width - $collector_x}]
 set collector_stripes 12
-set collector_fill    0.45
+# At 45% the stripes reached 52.3% on the final top of run 13, and the
+# router's violations gathered in their eastern third (top runs 13 and
+# 15), so they start at 40%.
+set collector_fill    0.40
 set collector_pitch   [expr {$die_height / $collector_stripes}]
 set stripe_height     [snap [expr {$member_area(collector) / $collector_fill / $collector_width / $collector_stripes}] $row_height]
 set collector_boxes {}
