@@ -98,7 +98,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # violations stood. At 0.60 a trial on the floorplan of top run 11 left
 # its densest bin at 63.7% and setup at +84.2 ps after electrical repair
 # (+20.8 ps at 0.70, after timing repair), for 15 um2 more cell area.
-global_placement -density 0.60 -timing_driven -skip_io
+# The hub box now takes the west column's whole width, and the hub's
+# cells fill 47.7% of it at placement. At 0.60 the placer packed them
+# at 60% into its southern 150 um and left the north 45 um empty (a
+# placement alone on the floorplan of top run 16); after electrical
+# repair the legalizer moved cells 16.9 um on average, bins in the south
+# reached 93 to 100% and setup fell to -112.9 ps after timing repair
+# (top run 15: +83.3 ps without one). At 0.50 every 5 x 20 um bin of the
+# hub holds 38 to 56%.
+global_placement -density 0.50 -timing_driven -skip_io
 
 foreach box $blockages {
     odb::dbBlockage_create [ord::get_db_block] {*}$box
