@@ -188,6 +188,9 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 # top run 9). Top run 13's ECO left 4,418, 851, 758 and 20 violations
 # after its 4 passes, still falling, with 4 minutes a pass at the end,
 # so 3 more passes follow.
+# The ECO's fallback, a route of the whole die when the router stops
+# (eco.tcl), takes the same passes: with the route stage's 5 it would end
+# near the route stage's count (44 violations on top run 15).
 TOP_ECO_ROUTE_ITERATIONS ?= 6
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
@@ -202,7 +205,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_2_route_extract.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route_extract.log; exit 1)
 	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-	    TOP_FULL_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
+	    TOP_FULL_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
 	    > $(TOP_LOGS)/5_3_eco.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_3_eco.log; exit 1)
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_3_eco TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/after.spef \
