@@ -276,7 +276,7 @@ area without taps. Records are in the files named.
      - top_14_port_route_estimate.rst
    * - top 15
      - 2fc4330
-     - from the floorplan with register-port pins off the hub-edge M5 pair, top run 14's tree stage and the ECO with its router fallback; built through detailed route
+     - from the floorplan with register-port pins off the hub-edge M5 pair, top run 14's tree stage and the ECO with its router fallback; the ECO's router stopped in pass 3 (DRT-1231, the same pin as top run 14) and its whole-die fallback was stopped by hand; not signed off
      - -4.3 ps (global route)
      - -0.00 ns (global route)
      - met (global route, +1.7 ps at FF)
