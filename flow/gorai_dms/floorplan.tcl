@@ -436,15 +436,6 @@ set_io_pin_constraint -region top:[expr {$pair_column}]-[expr {$hub_width}] \
 set scan [concat scan_en [bus scan_in 21] [bus scan_out 21]]
 set_io_pin_constraint -region bottom:2-[expr {$hub_width - 2}] -pin_names $scan
 
-# The grid's extra M5 pair at the hub's east edge (pdn.tcl) runs to the
-# top edge untrimmed, unlike the regular pairs, and in top run 13 it
-# shorted cfg_req and crowded cfg_wdata[11] and cfg_rdata[7]. No pin
-# goes within 0.3 um of it.
-set pair_west [expr {$hub_box_x - 0.452 - 0.06 - 0.3}]
-set pair_east [expr {$hub_box_x - 0.452 + 0.192 + 0.06 + 0.3}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-    -exclude top:$pair_west-$pair_east
-
 # ======================================================================
 # Power grid
 # ======================================================================
@@ -452,6 +443,54 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 if {[file exists [file dirname [info script]]/pdn.tcl]} {
     source [file dirname [info script]]/pdn.tcl
 }
+
+# ======================================================================
+# Pin placement
+# ======================================================================
+
+# The pins go in after the grid. Every M5 strap of the hub and of the
+# SRAM columns runs to the top or bottom edge, and the pin placer does
+# not see them: in top run 13 the extra pair at the hub's east edge
+# shorted cfg_req, and in top run 16, with that pair moved, the regular
+# VSS strap at x = 38.0 um shorted cfg_addr[3] and cfg_wdata[22] and
+# crowded cfg_addr[9]. No pin goes within 0.3 um of an M5 strap that
+# reaches its edge.
+proc strap_exclusions {clearance} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set reach [ord::microns_to_dbu 0.05]
+    set spans {top {} bottom {}}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $clearance}]
+                set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $clearance}]
+                if {[$box yMax] >= [$die yMax] - $reach} { dict lappend spans top [list $x0 $x1] }
+                if {[$box yMin] <= [$die yMin] + $reach} { dict lappend spans bottom [list $x0 $x1] }
+            }
+        }
+    }
+    set options {}
+    dict for {edge list} $spans {
+        set merged {}
+        foreach span [lsort -real -index 0 $list] {
+            lassign $span x0 x1
+            if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+            } else {
+                lappend merged [list $x0 $x1]
+            }
+        }
+        foreach span $merged {
+            lappend options -exclude [format "%s:%.3f-%.3f" $edge {*}$span]
+        }
+        puts [format "pins: %d M5 strap spans kept clear on the %s edge" [llength $merged] $edge]
+    }
+    return $options
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+    {*}[strap_exclusions 0.3]
 
 write_def $build/2_floorplan.def
 write_db $build/2_floorplan.odb
