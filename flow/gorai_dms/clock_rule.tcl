@@ -11,10 +11,13 @@
 # against an estimate of 0.176, up to 91% of it coupling, and took the
 # collector's output-gate registers 36 ps later than the rest at SS.
 #
-# Every clock net that drives no register, that is one whose sinks are
-# all buffers, inverters, clock gates or macro pins, gets the rule:
-# twice the layer's minimum spacing at its minimum width on M2 to M7.
-# The leaf nets to the registers keep the default rule, for pin access.
+# Every clock net that drives a buffer, an inverter, a clock gate or a
+# macro pin gets the rule: twice the layer's minimum spacing at its
+# minimum width on M2 to M7. Trunk nets with a register tapped on them
+# count too: on top run 16 the 60 um repeaters' nets net4951 and net4952
+# each drove a collector register besides the next buffer, were left
+# out, and carried the latest port leaf (+54.6 ps at SS). The leaf nets,
+# which drive registers only, keep the default rule, for pin access.
 
 proc clock_trunk_rule_get {} {
     set block [ord::get_db_block]
@@ -31,16 +34,22 @@ proc clock_trunk_rule_get {} {
     return $rule
 }
 
-# 1 when a sink of the net is a register's clock pin
+# 1 when no sink of the net is a macro or a buffer, inverter or clock
+# gate that drives a load of its own (the tree builder's dummy loads,
+# inverters with an open output, do not make a leaf net a trunk net)
 proc clock_net_is_leaf {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock]} continue
-        if {[regexp {^(BUF|INV|ICG|HB)} [$master getName]]} continue
-        return 1
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} { return 0 }
+        if {![regexp {^(BUF|INV|ICG|HB)} [$master getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] > 1} { return 0 }
+        }
     }
-    return 0
+    return 1
 }
 
 # Puts the rule on every trunk net that has none; returns the count.
