@@ -284,6 +284,16 @@ area without taps. Records are in the files named.
      - 44 router violations after the route stage, none at the top edge
      - 5,967 um2 (global route)
      - top_15_pin_exclusion.rst
+   * - top 16
+     - 2fc4330
+     - from the floorplan: hub box over the west column, placement density 0.50, double-spacing rule on 1,147 clock trunk nets; route 115 min; on the ECO's extraction 36 hold cells and port registers within 54.9 ps of their mean (top run 15: 556 and 72.9)
+     - +6.0 ps (global route), +2.3 ps (ECO's extraction)
+     - 0.00 ns (global route)
+     - -0.2 ps (FF, global route), -15.9 ps (FF, ECO's extraction before its repair)
+     - router count 997
+     - 72 router violations after the route stage
+     - 5,878 um2 (global route)
+     - top_16_hub_width_trunk_rule.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss

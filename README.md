@@ -18,7 +18,11 @@ rows of four tiles, the collector comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
 `_VSS.png` map the tile's static drop per rail (tile run 6), and
 `doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 13);
-`doc/images/gorai_dms_placed.png` is the placed top of top run 5.
+`doc/images/gorai_dms_placed.png` is top run 16 at global route (hub
+logic over the west column in blue, the stage-1 strip in red, the
+collector comb in green, repeater strips in violet) and
+`doc/images/gorai_dms_congestion_M6.png` its M6 use at global route
+(darker is fuller), both drawn by `flow/gorai_dms/pictures.py`.
 
 The specification is `doc/specification.rst`, the ports, registers and
 port timing are in `doc/interface.rst`, and the review of the plan is in
@@ -70,10 +74,29 @@ estimate does not see and which carry no non-default rule. The ECO now
 routes the whole die again when its router stops (not yet run), and the
 floorplan keeps the register-port pins off the hub-edge M5 pair, which
 shorted cfg_req in top run 13. Top run 15 carries both from the
-floorplan (`runs/top_15_pin_exclusion.rst`). It is built through
-detailed route: -4.3 ps at SS at global route with hold met, and 44
-router violations after the route stage, none at the top edge. Its ECO
-and sign-off have not run.
+floorplan (`runs/top_15_pin_exclusion.rst`): -4.3 ps at SS at global
+route with hold met, and 44 router violations after the route stage,
+none at the top edge. Its ECO's router stopped in its third pass with
+DRT-1231 on the same pin as top run 14's (u_window/memory_token[1]/D, a
+cell that the ECO had not touched); the whole-die fallback started and
+was stopped by hand to free the memory for top run 16. It was not
+signed off.
+
+Top run 16 (`runs/top_16_hub_width_trunk_rule.rst`) puts a
+double-spacing rule on every clock net that drives no register (1,147
+nets besides the tree builder's own), widens the hub box to the west
+column (44.5% at synthesis against 53.8%), fills the stage-1 strip and
+the collector stripes less, and places at a density of 0.50. Its global
+route reads +6.0 ps at SS, with overflow 997 (top run 15: 2,298). On the
+ECO's extraction of its detailed route the hold work fell to 36 delay
+cells (556 in top run 15) and the port registers' spread to 54.9 ps
+(72.9); the collector's output gate, the branch beside the tiles'
+output bus, averaged +12.2 ps against the mean (top run 14: +36.5).
+The rule cost router time: 115 minutes for the route stage against 47,
+and 72 violations after it against 44, 3 of them pins on a VSS strap
+at the top edge, which the floorplan now keeps clear (pins are placed
+after the grid). Three leaves, late with no pad to take out, still
+stand over the 47.3 ps port-skew limit.
 
 The following table gives the targets against the measured figures.
 
@@ -87,7 +110,7 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed; 61.5% with buffered outputs | checks run 1, tile run 5, checks run 7 |
-| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1% (the strip and the comb are kept below the target on purpose) | top runs 4 and 8, checks run 7 |
+| top fenced-region utilization | 54% | floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | top runs 4, 8 and 16, checks run 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources. With buffered outputs: PASS, 26 checks, setup +7.8 ps, hold +6.5 ps | tile run 5, top run 8, tile run 6 |
