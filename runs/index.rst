@@ -286,7 +286,7 @@ area without taps. Records are in the files named.
      - top_15_pin_exclusion.rst
    * - top 16
      - 2fc4330
-     - from the floorplan: hub box over the west column, placement density 0.50, double-spacing rule on 1,147 clock trunk nets; route 115 min; on the ECO's extraction 36 hold cells and port registers within 54.9 ps of their mean (top run 15: 556 and 72.9)
+     - from the floorplan: hub box over the west column, placement density 0.50, double-spacing rule on 1,147 clock trunk nets; route 115 min; on the ECO's extraction 36 hold cells and port registers within 54.9 ps of their mean (top run 15: 556 and 72.9); the ECO's router stopped in pass 3 (DRT-1231 on u_front/line_last_column[4]/D), not signed off
      - +6.0 ps (global route), +2.3 ps (ECO's extraction)
      - 0.00 ns (global route)
      - -0.2 ps (FF, global route), -15.9 ps (FF, ECO's extraction before its repair)

@@ -139,8 +139,25 @@ The three late leaves, traced on the ECO's edited database:
   buffer, inverter, clock gate or macro (commit cd00118, 10 more nets on
   this tree, not in this run).
 
-5. Not run yet
-==============
+5. ECO router
+=============
 
-The ECO's router, fill, GDS, views, the top's sign-off and the own
-checks of this build follow in the same ``make -k signoff``.
+The ECO's router left 9,785 violations after its first pass (30 min;
+top run 15: 14,726) and 2,204 after its second (32 min), then
+stopped 14 minutes into its third with DRT-1231 on the D pin of
+u_front/line_last_column[4], a cell whose net the ECO had not touched.
+This is the third ECO in a row to stop in its third pass with this
+error (top runs 14 and 15 on u_window/memory_token[1]); top run 13's
+ECO, with 4 passes and 115 hold cells, passed its third. The fallback
+took out the wires of 34,955 nets and began to route the whole die
+again; it was stopped by hand after its first minutes, since with the
+trunk rule's router times it could not have finished, with the
+sign-off after it, within the sitting.
+
+6. Not run
+==========
+
+Fill, GDS, views, the top's sign-off and the own checks were not run on
+this build. The pins on the VSS strap at the top edge (section 3) and
+the trunk rule on nets with a register tapped on them (section 4) are
+fixed in the flow for the next run from the floorplan.

@@ -96,7 +96,12 @@ The rule cost router time: 115 minutes for the route stage against 47,
 and 72 violations after it against 44, 3 of them pins on a VSS strap
 at the top edge, which the floorplan now keeps clear (pins are placed
 after the grid). Three leaves, late with no pad to take out, still
-stand over the 47.3 ps port-skew limit.
+stand over the 47.3 ps port-skew limit. Its ECO's router then stopped
+in its third pass with DRT-1231 on another untouched pin
+(u_front/line_last_column[4]/D), the third ECO in a row to stop there,
+and the whole-die fallback could not finish in the sitting, so top run
+16 was not signed off either. Top run 13 remains the last sign-off of
+the top, and `signoff/pending` keeps its figures.
 
 The following table gives the targets against the measured figures.
 
