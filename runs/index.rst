@@ -294,6 +294,16 @@ area without taps. Records are in the files named.
      - 72 router violations after the route stage
      - 5,878 um2 (global route)
      - top_16_hub_width_trunk_rule.rst
+   * - top 17
+     - 2fc4330
+     - top run 16's flow with pins placed after the grid, 0.3 um clear of edge-reaching M5 straps, and the trunk rule on nets with a register tapped on them (1,158 nets); built through global route
+     - +1.1 ps (global route)
+     - 0.00 ns (global route)
+     - met at FF (+1.6 ps), -1.4 ps at SS (global route)
+     - router count 1,297
+     - not routed
+     - 5,877 um2 (global route)
+     - top_17_strap_clear_pins.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss

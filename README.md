@@ -101,7 +101,14 @@ in its third pass with DRT-1231 on another untouched pin
 (u_front/line_last_column[4]/D), the third ECO in a row to stop there,
 and the whole-die fallback could not finish in the sitting, so top run
 16 was not signed off either. Top run 13 remains the last sign-off of
-the top, and `signoff/pending` keeps its figures.
+the top, and `signoff/pending` keeps its figures. Top run 17
+(`runs/top_17_strap_clear_pins.rst`) carries two fixes from top run 16's
+data, pins placed after the grid and clear of the edge M5 straps, and
+the trunk rule on trunk nets with a register tapped on them. It is
+built through global route (+1.1 ps at SS, hold -1.4 ps at SS and met
+at FF, overflow 1,297). Its detailed route and ECO have not run, and
+its ECO would meet the same router stop unless the ECO's router
+changes.
 
 The following table gives the targets against the measured figures.
 
