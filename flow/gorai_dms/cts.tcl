@@ -98,9 +98,15 @@ puts "[llength $tile_pins] tile clock pins taken off the tree"
 # The register tree: flip-flops and clock gates only. The tree builder
 # balances the gated branches coarsely; the port registers are balanced
 # after it (port_balance.tcl).
+# The clock gates form the tree builder's macro tree. Its default cluster
+# diameter (276 um here) joined gates of the hub and of the collector
+# under one buffer over the tiles, which went to a die edge: on the south
+# edge every register came 300 ps later (the first tree of top run 18),
+# on the north edge 150 ps (top run 17). Clusters stay within 40 um.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 40
 
 # The clocks are propagated from here on.
 set ::clock_tree_built 1

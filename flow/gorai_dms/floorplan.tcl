@@ -172,9 +172,14 @@ place_pair [lindex $lines 4] [lindex $lines 5] $west_x $level_1
 
 # East column: one line-buffer pair, then banks 2 and 3 (phases 8 to
 # 15) and banks 0 and 1 (phases 0 to 7), which meet by the spine's mouth.
-set level_2 [snap [expr {$level_1 + $bank_height + 2 * $halo}] $macro_grid]
+# The banks' gap lines up with the spine, so that the spine's nets leave
+# the hub on M2 to M4. With the gap 11 um south of the spine, they
+# crossed bank 0's south end on M6 and came down at its edges, where 54
+# of the ECO router's 56 violations stood (top run 17).
+set bank_low [expr {floor(($tile_height - $bank_height) / $macro_grid) * $macro_grid}]
+set level_2  [snap $north_y $macro_grid]
 place_pair [lindex $lines 0] [lindex $lines 1] $east_x 0
-place_pair [lindex $banks 2] [lindex $banks 3] $east_x $level_1
+place_pair [lindex $banks 2] [lindex $banks 3] $east_x $bank_low
 place_pair [lindex $banks 0] [lindex $banks 1] $east_x $level_2
 
 set east_top [expr {$level_2 + $bank_height + $halo}]
