@@ -100,9 +100,9 @@ puts "[llength $tile_pins] tile clock pins taken off the tree"
 # after it (port_balance.tcl).
 # The clock gates form the tree builder's macro tree. Its default cluster
 # diameter (276 um here) joined gates of the hub and of the collector
-# under one buffer over the tiles, which went to a die edge: on the south
-# edge every register came 300 ps later (the first tree of top run 18),
-# on the north edge 150 ps (top run 17). Clusters stay within 40 um.
+# under buffers that went to a die edge. On the south edge, far from the
+# port, the registers' mean came 300 ps later (1,160 ps on the first tree
+# of top run 18, 864 ps on top run 17's). Clusters stay within 40 um.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets \
