@@ -35,7 +35,7 @@ TOP_EARLY_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_LEF) \
 TOP_ENV = $(TOP_ENV_BASE) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
           TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL)
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-eco top-final top-gds \
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-eco top-repair top-final top-gds \
         top-views top-place-check
 
 top-synth:     $(TOP_DIR)/1_synth.v
@@ -46,6 +46,7 @@ top-cts:       $(TOP_DIR)/4_cts.odb
 top-grt:       $(TOP_DIR)/5_1_grt.odb
 top-route:     $(TOP_DIR)/5_2_route.odb
 top-eco:       $(TOP_DIR)/5_3_eco.odb
+top-repair:    $(TOP_DIR)/5_4_repair.odb
 top-final:     $(TOP_DIR)/6_final.odb
 top-gds:       $(TOP_DIR)/6_final.gds
 top-views:     $(TOP_DIR)/views/gorai_dms.lef
@@ -220,11 +221,30 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	    || (tail -30 $(TOP_LOGS)/5_3_eco_extract.log; exit 1)
 
 # ======================================================================
+# Reroute of the last violations
+# ======================================================================
+
+# The ECO router's last violations gather where its passes ran out (56
+# by the weight banks after top run 17's ECO). Their nets are routed
+# again on the ECO's database, with more passes than a stage takes.
+TOP_REPAIR_ROUTE_ITERATIONS ?= 10
+
+$(TOP_STAMPS)/repair: $(TOP_DIR)/5_3_eco.odb FORCE
+	@flow/common/stamp.py $@ TOP_REPAIR_ROUTE_ITERATIONS=$(TOP_REPAIR_ROUTE_ITERATIONS) -- $(TOP_DIR)/5_3_eco.odb \
+	    $(TOP_DIR)/reports/5_3_eco_drc.rpt $(TOP_COMMON_INPUTS) flow/gorai_dms/repair_route.tcl \
+	    flow/gorai_dms/pin_splits.tcl flow/gorai_dms/rule_layers.tcl
+
+$(TOP_DIR)/5_4_repair.odb: $(TOP_STAMPS)/repair
+	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_REPAIR_ROUTE_ITERATIONS=$(TOP_REPAIR_ROUTE_ITERATIONS) \
+	    $(TOP_ROUTE_OPENROAD) flow/gorai_dms/repair_route.tcl > $(TOP_LOGS)/5_4_repair.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/5_4_repair.log; exit 1)
+
+# ======================================================================
 # Fill, final database and GDS
 # ======================================================================
 
-# The final stage starts from the ECO's database.
-TOP_FINAL_SOURCE ?= 5_3_eco
+# The final stage starts from the rerouted ECO database.
+TOP_FINAL_SOURCE ?= 5_4_repair
 
 $(TOP_STAMPS)/final: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
 	@flow/common/stamp.py $@ $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_COMMON_INPUTS) flow/gorai_dms/final.tcl
