@@ -190,6 +190,17 @@ if {$view in {flat top}} {
 }
 
 # ======================================================================
+# Worst paths of the whole design
+# ======================================================================
+
+if {$view eq "flat"} {
+    puts "\n==== worst setup path"
+    report_checks -path_delay max -format full_clock_expanded -digits 1
+    puts "\n==== worst hold path"
+    report_checks -path_delay min -format full_clock_expanded -digits 1
+}
+
+# ======================================================================
 # Flat against the levels
 # ======================================================================
 
