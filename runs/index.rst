@@ -296,14 +296,24 @@ area without taps. Records are in the files named.
      - top_16_hub_width_trunk_rule.rst
    * - top 17
      - 2fc4330
-     - top run 16's flow with pins placed after the grid, 0.3 um clear of edge-reaching M5 straps, and the trunk rule on nets with a register tapped on them (1,158 nets); route 129 min, 143 violations; ECO with pin_splits.tcl (15 nets) and the leaf step (port registers 54.2 to 30.5 ps from their mean): its router ran all 5 passes (56 violations) and faulted writing its routes (missing M1 entry of the trunk rule, rule_layers.tcl); sign-off of the route stage's database, no ECO
-     - +1.1 ps (global route), +13.5 ps (ECO's extraction)
-     - 0.00 ns (global route)
-     - met at FF (+1.6 ps), -1.4 ps at SS (global route); -16.7 ps at FF (ECO's extraction before its repair)
+     - top run 16's flow with pins placed after the grid, 0.3 um clear of edge-reaching M5 straps, and the trunk rule on nets with a register tapped on them (1,158 nets); route 129 min, 143 violations; ECO with pin_splits.tcl (15 nets), the leaf step (port registers 54.2 to 30.5 ps from their mean) and rule_layers.tcl: router 126 min, 56 violations by the weight banks' south ends; sign-off of the ECO database: slack, clocks and electrical items all pass (port skew 32.2 ps), open routing 49, DRC 7 markers, LVS 15 shorts
+     - +1.1 ps (global route), +11.6 ps (sign-off, SS)
+     - 0.00 ns (global route), 0 (sign-off)
+     - +5.0 ps at FF, +4.4 ps at SS (sign-off)
      - router count 1,297
-     - 143 router violations after the route stage
-     - 5,877 um2 (global route)
+     - 56 router violations after the ECO, 7 DRC markers
+     - 5,877 um2 (global route), 5,883 um2 (sign-off)
      - top_17_strap_clear_pins.rst
+   * - top 18
+     - 2fc4330
+     - weight banks' gap lined up with the spine (banks 2 and 3 end at 138.0 um, banks 0 and 1 start at 148.6 um); clock-gate clusters within 40 um; collector spread trial dropped (DPL-0036); judged at global route: 5 setup misses on pt_in_data paths through hold cells; route stage started and stopped for the reroute of top run 17
+     - -82.1 ps (global route), +5.9 ps before its hold cells
+     - -0.39 ns (global route)
+     - -1.0 ps at FF, +5.8 ps at SS (global route)
+     - router count 1,198
+     - --
+     - 5,906 um2 (global route)
+     - top_18_spine_mouth.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss
@@ -314,6 +324,16 @@ area without taps. Records are in the files named.
      - --
      - --
      - checks_07_top_run13.rst
+   * - checks 9
+     - 2fc4330
+     - own checks on top run 17 after its ECO: scan shift, four-state run, tile wells, IR sums (1.83%, 1.84%) pass; hub (50.9%) and collector (46.9%) fences met, west strip 66.3% and tile utilization 61.5% miss; flat timing, clock report
+     - -0.8 ps flat (top +12.9 ps on its views)
+     - -0.8 ps flat
+     - met flat (+4.4 ps at SS, +5.0 ps at FF)
+     - --
+     - --
+     - --
+     - checks_09_top_run17_eco.rst
    * - checks 8
      - 2fc4330
      - own checks on top run 17's route stage (no ECO): scan shift, four-state run, tile wells, IR sums (1.83%, 1.84%) pass; hub (50.8%) and collector (46.8%) fences met, west strip 66.3% and tile utilization 61.5% miss; flat timing, clock report

@@ -198,9 +198,68 @@ run 13's figures; it was not renewed from a database without an ECO.
 The lock compares clean (``lock`` PASS). The pictures in doc/images
 (routed top, IR maps) are drawn from this run.
 
-Not run
-=======
+ECO with complete rules
+=======================
 
-No ECO database exists for this run. The ECO with ``rule_layers.tcl``,
-and the final stage, views and sign-off on an ECO database, have not
-been run.
+The ECO was run again on the route stage's database with
+``rule_layers.tcl`` (4 entries added, as in the probe). Its edits were
+the same as in the first attempt (the table above), and its router ran
+the same 5 passes (9,772, 2,261, 2,055, 179 and 56 violations) in
+126 min at a peak of 29.1 GB, then wrote its routes without a fault.
+
+54 of the 56 violations stand at the south ends of weight banks 0 and
+1, where the spine's nets cross the banks on M6 and come down at their
+edges (x = 44 to 47, 62 to 66 and 85 to 87 um, y = 130 to 150 um), and
+2 at the collector's east edge (372.8, 179.1 um). That cause is
+addressed in the floorplan of top run 18.
+
+Sign-off of the ECO database
+============================
+
+The final stage, GDS and views were built from the ECO's database and
+both levels signed off in the same make (``make -j2 -k signoff``). The
+tile ended SIGNOFF PASS dms_tile (27 passed). The top ended SIGNOFF
+FAIL: 23 passed; failed: slack, clocks, electrical, record; open:
+routing, drc, lvs. The first three fail only on their pending rows
+(``nothing fails under the pending row ...: remove the row``): every
+item under them passed.
+
+=========================  ============================  ============================
+item                       top run 17, after its ECO     top run 13, after its ECO
+=========================  ============================  ============================
+setup, worst corner        +11.6 ps at SS (band_ready    -16.5 ps at SS
+                           to u_collect/index[2])
+hold                       +4.4 ps at SS, +5.0 ps at FF  +2.0 ps at FF
+port skew core_clk         32.2 / 37.7 / 38.4 ps at SS   64.8 ps at SS
+                           / TT / FF (limit 47.3)
+clock slew                 28.9 ps at TT                 33.8 ps at TT
+signal slew                0 pins over 320 ps (worst     36 pins
+                           280 ps)
+input ports unbuffered     0                             0
+routing                    49 in sign-off's count (the   16 in sign-off's count
+                           router's 56), 16 of 20 items
+DRC                        7 markers in 5 rules          7 markers
+                           (M4.AUX.3, M4.S.2, M6.S.1,
+                           V4.S.1-2-3, V5.S.1-2-3), all
+                           by the banks
+LVS shorts                 15, at the router's           5
+                           violations
+IR VDD / VSS               1.703% / 1.711%               1.682% / 1.756%
+power                      156.74 mW                     157.08 mW
+=========================  ============================  ============================
+
+``record`` fails on setup_slack_ns (+0.01164 ns against top run 13's
+recorded -0.0165 ns). The lvs wells item reports the same 2,032 n-wells
+inside the tiles (signoff 1.6d).
+
+The own checks on the same database (checks run 9): scan shift of all
+21 chains, the four-state run, tile wells and the IR sums (1.83% and
+1.84%) pass. Flat timing reads -0.8 ps of setup at SS on one endpoint
+(the top on its views: +12.9 ps) and +4.4 ps of hold. The hub
+(50.9%) and collector (46.9%) fences meet 54%, the west strip (66.3%)
+does not, and the tile's utilization (61.5%) misses 58%.
+
+Reroute of the last violations
+==============================
+
+(filled in below when the stage ends)
