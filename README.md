@@ -89,23 +89,28 @@ distance from their mean went from 54.9 to 35.7 ps at SS (limit 47.3).
 Top run 17 (`runs/top_17_strap_clear_pins.rst`) is top run 16's flow
 with pins placed after the grid and kept clear of the edge M5 straps,
 the trunk rule on every trunk net, and both ECO changes. Its route stage
-took 129 minutes and left 143 violations. Its ECO's router ran all 5
-passes, through the third, and left 56 violations, but then faulted
-while writing its routes: the router writes each via of a net with a
-rule under the rule's entry for the via's bottom layer, and the trunk
-rule had no M1 entry. The ECO now completes every rule on every routing
-layer before its router (`flow/gorai_dms/rule_layers.tcl`); the ECO
-has not been run again. The route stage's database was signed off
-without an ECO instead: 23 checks pass, IR among them (VDD 1.704%, VSS
-1.712%), and setup is met at every corner (+13.5 ps at SS). Open are
-routing (138 violations in sign-off's count), DRC (16 markers), LVS (25
-shorts), hold (-16.3 ps at FF on 50 endpoints, the ECO's work), port
-skew (54.2 ps at SS; the ECO's leaf step had it at 30.5 ps on its own
-extraction) and electrical (slew on 46 pins and 54 unbuffered input
-ports, both the ECO's work); `record` fails because the recorded figures
-are top run 13's. Top run 13 remains the last sign-off of an ECO
-database, and `signoff/pending` keeps its figures, with top run 17's
-beside them.
+took 129 minutes and left 143 violations. Its first ECO faulted while
+writing its routes, because the trunk rule had no M1 entry; the ECO now
+completes every rule on every routing layer before its router
+(`flow/gorai_dms/rule_layers.tcl`). Run again, the ECO's router took
+126 minutes and left 56 violations, 54 of them at the south ends of
+weight banks 0 and 1. The sign-off of the ECO's database passes 23
+checks, and every item under slack, clocks and electrical passes: setup
++11.6 ps and hold +4.4 ps at SS, hold +5.0 ps at FF, port skew 32.2 ps
+at SS (limit 47.3), no pin over the slew limit, IR 1.703% (VDD) and
+1.711% (VSS). Those three checks failed in that run only on their
+pending rows, which are now removed. Open are routing (49 in sign-off's
+count), DRC (7 markers) and LVS (15 shorts), all at the router's
+violations, and the lvs wells item (a 'tool:' row). The ECO's last
+violations are rerouted by a scripted stage on its database
+(`flow/gorai_dms/repair_route.tcl`).
+
+Top run 18 (`runs/top_18_spine_mouth.rst`) lines the weight banks' gap
+up with the spine, so that the spine's nets leave the hub on M2 to M4
+instead of crossing bank 0 on M6, and keeps the tree builder's
+clock-gate clusters within 40 um. It has been judged at global route
+(overflow 1,198 against 1,297; 5 setup misses on `pt_in_data` paths
+through hold cells, -82.1 ps); its route stage has not been run.
 
 The following table gives the targets against the measured figures.
 
@@ -119,22 +124,22 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed; 61.5% with buffered outputs | checks run 1, tile run 5, checks run 7 |
-| top fenced-region utilization | 54% | final of top run 17's route stage (no ECO cells): hub 50.8%, stage-1 strip 66.3%, collector comb 46.8% (checks run 8); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks run 8, top runs 4, 8 and 16, checks run 7 |
+| top fenced-region utilization | 54% | final of top run 17 after its ECO: hub 50.9%, stage-1 strip 66.3%, collector comb 46.9% (checks run 9); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks run 9, top runs 4, 8 and 16, checks run 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources. With buffered outputs: PASS, 26 checks, setup +7.8 ps, hold +6.5 ps | tile run 5, top run 8, tile run 6 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
 | top setup and hold at global route | 0 | -23.3 ps at SS, hold -6.2 ps at SS and -6.0 ps at FF after repair (top run 11: -28.7 ps, -25.9 ps at FF); top run 13: -14.0 ps, hold -0.9 ps at SS and -27.3 ps at FF | top runs 12 and 13 |
-| top setup and hold, routed (sign-off) | 0 | top run 17's route stage, no ECO: +13.5 ps at SS, met at every corner; hold -9.5 ps at TT and -16.3 ps at FF (50 endpoints). top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top run 17, top runs 11 to 13 |
-| top router violations | 0 | top run 17: 143 after the route stage's 5 passes (138 in sign-off's count); its ECO's router left 56 after 5 passes and faulted writing them; top run 13: 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top run 17, top run 13 |
-| top clock insertion and skew, core_clk, SS | balanced against the tiles | top run 17 (no ECO): 814.8 to 1,080.6 ps at the registers; port skew 54.2 ps at SS, 53.7 at TT, 51.1 at FF; top run 13: 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks run 8, top run 17, checks run 7, top run 13 |
+| top setup and hold, routed (sign-off) | 0 | top run 17 after its ECO: +11.6 ps at SS, hold +4.4 ps at SS and +5.0 ps at FF, met at every corner. Top run 17's route stage, no ECO: +13.5 ps at SS, met at every corner; hold -9.5 ps at TT and -16.3 ps at FF (50 endpoints). top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top run 17, top runs 11 to 13 |
+| top router violations | 0 | top run 17: 143 after the route stage's 5 passes (138 in sign-off's count); its ECO's router left 56 after 5 passes (49 in sign-off's count), 54 of them by the weight banks; top run 13: 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top run 17, top run 13 |
+| top clock insertion and skew, core_clk, SS | balanced against the tiles | top run 17 after its ECO: 814.8 to 1,080.6 ps at the registers; port skew 32.2 ps at SS, 37.7 at TT, 38.4 at FF (limit 47.3); before its ECO 54.2, 53.7 and 51.1; top run 13: 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks run 9, top run 17, checks run 7, top run 13 |
 | SLVT share | 35% at most | tile 0.1%, final top 17.0% of its own cells, 1.8% of all | checks run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top run 17: 1.704% (VDD), 1.712% (VSS), sums 1.83% and 1.84% (checks run 8); tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | top run 17, checks run 8, tile runs 5 and 6, top run 13, checks run 7 |
-| power, peak workload | none given | 157.08 mW (top run 12: 157.30 mW, tiles at 4.53 mW each of it) | top runs 12 and 13 |
-| flat timing across both levels | 0 | top run 17's route stage (no ECO): setup -26.7 ps at SS flat (the top on its views +13.5 ps), hold -16.3 ps at FF, the top's own. top run 13 after its ECO: setup -43.0 ps at SS on input port paths (the top on its views -15.0 ps; a flat session's mean clock arrival takes in the tiles' registers), data across the tiles' edge +152.4 ps and more, hold met at both corners. Top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks run 8, checks runs 5 to 7 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top run 17 after its ECO: 1.703% (VDD), 1.711% (VSS), sums 1.83% and 1.84% (checks run 9); tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | top run 17, checks run 9, tile runs 5 and 6, top run 13, checks run 7 |
+| power, peak workload | none given | 156.74 mW (top run 17 after its ECO, tiles at 4.49 mW each of it); 157.08 mW (top run 13) | top runs 13 and 17 |
+| flat timing across both levels | 0 | top run 17 after its ECO: setup -0.8 ps at SS flat on one endpoint outside the paths across the tiles' edge (the top on its views +12.9 ps), hold met at both corners. Top run 17's route stage (no ECO): setup -26.7 ps at SS flat (the top on its views +13.5 ps), hold -16.3 ps at FF, the top's own. top run 13 after its ECO: setup -43.0 ps at SS on input port paths (the top on its views -15.0 ps; a flat session's mean clock arrival takes in the tiles' registers), data across the tiles' edge +152.4 ps and more, hold met at both corners. Top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks runs 9 and 8, checks runs 5 to 7 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
