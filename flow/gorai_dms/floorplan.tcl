@@ -190,10 +190,12 @@ set east_top [expr {$level_2 + $bank_height + $halo}]
 
 # Hub and pass-through stage 1: the box over the west column, with stage 1
 # in a strip along the west edge, two scan flops wide after the end cap
-# The strip is filled to 25% only: the hold buffers of the 257 input
-# paths stand in it too. At 54% it reached 83% (top run 7), and at 40%
-# 83.1% again on the final top of run 13.
-set west_stage_fill  0.25
+# The strip is filled to 18% only: the hold buffers of the 257 input
+# paths stand in it too. At 54% it reached 83% (top run 7), at 40%
+# 83.1% again on the final top of run 13, and at 25% 66.3% on top run
+# 17's, where top run 18's hold cells at global route found it full and
+# went up to 85.8 um away.
+set west_stage_fill  0.18
 set west_stage_high  [snap [expr {$member_area(west_stage) / $west_stage_fill / ($west_stage_width - $endcap_width)}] $row_height]
 set west_stage_y     [snap [expr {($hub_box_y + $die_height - $west_stage_high) / 2}] $row_height]
 set west_stage_box   [list 0 $west_stage_y $west_stage_width [expr {$west_stage_y + $west_stage_high}]]
