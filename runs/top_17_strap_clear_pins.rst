@@ -262,4 +262,9 @@ does not, and the tile's utilization (61.5%) misses 58%.
 Reroute of the last violations
 ==============================
 
-(filled in below when the stage ends)
+The scripted reroute stage (``repair_route.tcl``, ``5_4_repair.odb``)
+was started on this ECO database with 10 router iterations. Its first
+pass left 1,792 violations after 40 min; the machine was then replaced
+during its second pass, and the stage's build folder was lost with it.
+The stage has no result on top run 17, and it was not run again: the
+next top run starts from the floorplan of top run 18.

@@ -97,8 +97,19 @@ the legalizer stopped (DPL-0036) on 50 ``u_collect`` wire buffers that
 it could not place within 60 um. The trial was dropped; top run 17's
 ECO router had left only 2 of its 56 violations in the collector.
 
+West strip filled to 18%
+========================
+
+For the 5 misses above, the west strip was made taller: filled to 18%
+of its rows by the stage-1 registers instead of 25% (commit aeed32c).
+Floorplan and placement were run again in this run's build folder, and
+placement read +83.1 ps of setup at SS (+37.7 ps with the strip at
+25%). The tree stage and global route of that floorplan were running
+when the machine was replaced, and their results were lost with the
+build folder. The change goes on into top run 19, which is built from a
+clean build folder.
+
 Not run
 =======
 
-The route stage, the ECO and the sign-off of this run have not been
-run at the time of this record.
+The route stage, the ECO and the sign-off of this run were not run.
