@@ -243,8 +243,12 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_STAMPS)/repair
 # Fill, final database and GDS
 # ======================================================================
 
-# The final stage starts from the rerouted ECO database.
-TOP_FINAL_SOURCE ?= 5_4_repair
+# The final stage starts from the ECO database. The reroute stage
+# (top-repair) has not yet run to its end on any top run (top run 17's
+# stopped in its second pass, with 1,792 violations after the first):
+# until it has, TOP_FINAL_SOURCE=5_4_repair takes it in by hand, and
+# TOP_FINAL_SOURCE=5_2_route signs off a route stage without an ECO.
+TOP_FINAL_SOURCE ?= 5_3_eco
 
 $(TOP_STAMPS)/final: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
 	@flow/common/stamp.py $@ $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_COMMON_INPUTS) flow/gorai_dms/final.tcl
