@@ -314,6 +314,16 @@ area without taps. Records are in the files named.
      - --
      - 5,906 um2 (global route)
      - top_18_spine_mouth.rst
+   * - top 19
+     - 2fc4330
+     - top run 18's floorplan with the west strip at 18%, built from an empty build folder (tile rebuilt: SIGNOFF PASS, figures equal tile run 6's); route 145 min, 130 violations, none by the banks' ends, 115 in the collector column; sign-off of the route stage without ECO: 22 pass, IR VSS 2.124% (VDD 1.970%) at the banks' pin channel by the gap, hold, port skew (83.9 ps), slew and port buffers left for the ECO
+     - -12.7 ps (global route), -13.7 ps (sign-off, SS, output port)
+     - -0.02 ns (global route)
+     - +4.9 ps at FF (global route), -7.1 ps at FF (sign-off)
+     - router count 1,170
+     - 130 router violations, 9 DRC markers
+     - 5,918 um2 (global route and sign-off)
+     - top_19_clean_rebuild.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss
@@ -324,6 +334,16 @@ area without taps. Records are in the files named.
      - --
      - --
      - checks_07_top_run13.rst
+   * - checks 10
+     - 2fc4330
+     - own checks on top run 19's route stage (no ECO): scan shift, four-state run, tile wells, IR sums (2.10%, 2.25%) pass; hub (50.9%), west strip (53.6%) and collector (47.3%) fences met without ECO cells, tile utilization 61.5% misses; flat timing, clock report
+     - -19.7 ps flat (top -14.7 ps on its views)
+     - -0.08 ns flat
+     - -7.1 ps at FF flat (the top's own)
+     - --
+     - --
+     - --
+     - checks_10_top_run19_route.rst
    * - checks 9
      - 2fc4330
      - own checks on top run 17 after its ECO: scan shift, four-state run, tile wells, IR sums (1.83%, 1.84%) pass; hub (50.9%) and collector (46.9%) fences met, west strip 66.3% and tile utilization 61.5% miss; flat timing, clock report

@@ -1,0 +1,144 @@
+.. ======================================================================
+.. top_19_clean_rebuild.rst    Top run 19, west strip at 18%, clean build
+.. ======================================================================
+
+=====================================================
+Top run 19: west strip at 18%, from an empty build
+=====================================================
+
+Top run 19 is top run 18's flow (the weight banks' gap on the spine and
+the clock-gate clusters within 40 um) with the west strip filled to 18%
+of its rows (commit aeed32c). The machine had been replaced and every
+build folder was lost, so both levels were built again from the
+committed files into an empty build folder, on 8 threads a stage and 14
+for the top's detailed router, from commit bbfdc31 (the records of
+top runs 17 and 18 only beyond aeed32c).
+
+Tile
+====
+
+The tile was built from synthesis to its views again (tile run 6's
+inputs). Its whole sign-off (``signoff run signoff/dms_tile.toml``,
+signoff 1.6d) ends SIGNOFF PASS dms_tile, 27 checks passed, and its
+``record`` item passes: every figure equals the one recorded from tile
+run 6 (setup +7.8 ps, hold +6.5 ps, 38,089 cells, cell area
+5,206.5 um2, power 4.4869 mW), so the rebuild repeats the tile exactly.
+Its detailed router took 25 min and its ECO router ended with 0
+violations.
+
+Stages to global route
+======================
+
+===========================  ===============  ===============  ===============
+stage                        top run 17       top run 18       top run 19
+                                              (strip at 25%)   (strip at 18%)
+===========================  ===============  ===============  ===============
+placement, setup SS          +83.3 ps         +37.7 ps         +83.1 ps
+tree, register mean SS       864.1 ps         861.0 ps         902.8 ps
+tree, after repair, SS       -57.8 ps         -82.3 ps         -165.6 ps
+tree, hold SS / FF           +7.5 / +0.9 ps   +3.7 / +0.1 ps   +7.1 / +1.3 ps
+port registers from mean,    65.3 ps          45.4 ps          85.1 ps
+tree stage estimate, SS
+clock nets with the trunk    1,158            1,299            1,303
+rule (tree stage)
+global route, setup SS       +1.1 ps          -82.1 ps         -12.7 ps
+global route, hold SS / FF   -1.4 / +1.6 ps   +5.8 / -1.0 ps   +11.5 / +4.9 ps
+hold cells at global route   71               137              77
+global route overflow        1,297            1,198            1,170
+(M6 over the tiles)          (1,259)          (1,180)          (1,159)
+cell area at global route    5,877 um2        5,906 um2        5,918 um2
+===========================  ===============  ===============  ===============
+
+With the taller strip the hold cells of the input paths found room in
+it: global route brought one cell into the strip (85.4 um), against 6
+in top run 18, and the 5 ``pt_in_data`` misses are gone. Global route
+ends with 2 setup misses at SS, both in the functional mode from tile
+7's scan outputs to the ports ``scan_out[15]`` (-12.7 ps) and
+``scan_out[14]`` (-7.2 ps), whose required time follows the reference
+register's clock.
+
+The register mean rose by 42 ps. Read on the global-route database
+(``5_1_grt.odb``): the hub's clock gate ``u_window/u_shift_gate`` at
+(21.3, 169.8 um) is fed from the root (221.3, 286.5 um) over the tree's
+branch buffer ``clkbuf_1_1_1_core_clk`` at (288.7, 285.7 um), which the
+tree builder placed between the hub's gates and the collector's; the
+clock then runs south to y = 171 um and west across the tiles to
+x = 10 um through 8 wire buffers, about 150 um further than the
+straight way. The tree's top levels are not yet steered by side.
+
+Route stage
+===========
+
+The route stage (``5_2_route.log``, 14 threads) took 145 minutes
+(detailed router 02:24:52 elapsed) at a peak of 27.9 GB, with 25,113,
+5,534, 4,189, 536 and 130 violations after its 5 passes (top run 17:
+24,855, 5,708, 4,140, 376 and 143). Read from ``5_2_route_drc.rpt`` in
+20 um squares: none stands at the weight banks' ends (top run 17: 50),
+115 stand in the collector column (x = 340 to 400 um; 50 of them at
+x = 360 to 380, y = 160 to 180 um), 11 at the hub's west side (x = 20
+to 40, y = 100 to 120 um) and 4 at the die's west edge (y = 140 to
+160 um). By type: 57 end-of-line keep-out, 29 shorts, 25 metal
+spacing, 10 end-of-line spacing and 9 cut spacing; by layer 52 on M3,
+35 on M2, 21 on M5, 12 on M4 and 9 on V3 and V4.
+
+Sign-off of the route stage
+===========================
+
+There was no time for the ECO (about 2 hours on top run 17) in this
+sitting, so the route stage's database was taken to sign-off without
+it: ``make TOP_FINAL_SOURCE=5_2_route build/gorai_dms/6_final.gds
+build/gorai_dms/views/gorai_dms.lef`` (fill, final database, GDS and the
+views, each corner in a session of its own), then ``signoff run
+signoff/gorai_dms.toml --record`` (signoff 1.6d) with the tile's run of
+this rebuild beside it. The top ended SIGNOFF FAIL: 22 passed; failed:
+ir, slack, clocks, electrical; open: routing, drc, lvs. ``record``
+wrote this run's 18 figures to ``runs/signoff.csv``.
+
+=========================  ============================  ============================
+item                       top run 19, route stage       top run 17, route stage
+=========================  ============================  ============================
+setup, SS                  -13.7 ps at the port          +13.5 ps
+                           scan_out[15] (tile 7's
+                           scan_out[1]), -7.2 ps at
+                           scan_out[14]; register
+                           paths met
+hold, FF                   -7.1 ps on 17 endpoints       -16.3 ps on 50 endpoints
+                           (u_regs/req_wdata to weight
+                           bank 1's wd_in)
+port skew core_clk         83.9 / 61.6 / 50.0 ps at SS   54.2 ps at SS
+                           / TT / FF (limit 47.3; 19 of
+                           846 registers over)
+signal slew                68 pins over 320 ps (worst    46 pins
+                           u_regs/_1303_/Y 435.6 ps)
+input ports unbuffered     52                            54
+routing                    124 in sign-off's count       138 in sign-off's count
+                           (router 130), 115 in the
+                           collector column
+DRC                        9 markers in 3 rules          16 markers
+                           (M4.S.2, M5.S.2, V4.S.1-2-3),
+                           in the collector column
+LVS shorts                 22, at the router's           25
+                           violations
+IR VDD / VSS               1.970% / 2.124% (VSS fails)   1.704% / 1.712%
+power                      156.86 mW                     --
+=========================  ============================  ============================
+
+The hold, port skew, slew, port buffer and output-port items are the
+ECO's work, as in top run 17, whose ECO database passed all of them.
+
+The IR miss is new. Both rails' peaks stand in the pin channel between
+the weight banks' two columns (x = 60 to 72 um), at the south end of
+the banks' gap (y = 137 to 141 um, VSS 14.9 mV at ``wire635``, VDD
+13.8 mV at ``wire632``), where four of the spine's repeaters
+(``wire629``, ``wire632``, ``wire635``, ``wire641``) stand. The drop
+falls to 7 mV 4 um north and south of them. Read from
+``ir/VSS.current.csv`` over x = 58 to 75, y = 132 to 150 um: the
+channel's current rises through 35 M2-M4 via stacks, 11 M5-M6 vias and
+3 M6-M7 vias, so it reaches the M7 straps through few cuts. On top run
+17 the banks' gap lay 11 um further south and the peak drop was
+1.711%. Keeping the repeaters out of the channel's end or giving the
+channel M6-M7 connections at the gap are the candidates; neither has
+been tried.
+
+The lvs wells item reports the same 2,032 n-wells inside the tiles
+(signoff 1.6d); ``make check-tile-wells`` passes on this run's report.
