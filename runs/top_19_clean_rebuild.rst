@@ -132,13 +132,24 @@ the banks' gap (y = 137 to 141 um, VSS 14.9 mV at ``wire635``, VDD
 13.8 mV at ``wire632``), where four of the spine's repeaters
 (``wire629``, ``wire632``, ``wire635``, ``wire641``) stand. The drop
 falls to 7 mV 4 um north and south of them. Read from
-``ir/VSS.current.csv`` over x = 58 to 75, y = 132 to 150 um: the
-channel's current rises through 35 M2-M4 via stacks, 11 M5-M6 vias and
-3 M6-M7 vias, so it reaches the M7 straps through few cuts. On top run
-17 the banks' gap lay 11 um further south and the peak drop was
-1.711%. Keeping the repeaters out of the channel's end or giving the
-channel M6-M7 connections at the gap are the candidates; neither has
-been tried.
+``ir/VSS.current.csv`` over x = 58 to 75 um, y = 100 to 190 um: the
+channel's rows reach the grid through M2-M5 via stacks at x = 64.94
+and 66.66 um on each row, and through a single M7 strap (x = 65.8 um)
+with an M6-M7 via every 5.4 um (135.78 and 141.18 um on either side of
+the peak); the top's other M7 straps lie over the banks. So the four
+repeaters' current runs along the rows' M1 and M2 rails to two via
+stacks and one strap. On top run 17 the banks' gap lay 11 um further
+south and the peak drop was 1.711%. Keeping the spine's repeaters out
+of the channel's end, or giving the channel more via stacks and M7
+connections at the gap, are the candidates; neither has been tried.
 
 The lvs wells item reports the same 2,032 n-wells inside the tiles
 (signoff 1.6d); ``make check-tile-wells`` passes on this run's report.
+
+Not run
+=======
+
+The ECO of top run 19, its sign-off and the reroute stage were not run
+in this sitting; the ECO's router took 126 minutes on top run 17. The
+route-stage figures above are those of a database without hold delay
+cells, port buffers or the leaf step.

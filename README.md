@@ -132,7 +132,8 @@ FF on 17 endpoints), clocks (port skew 83.9 ps at SS), electrical (68
 pins over the slew limit, 52 unbuffered input ports), which are the
 ECO's work, and ir: VSS drops 2.124% (VDD 1.970%) in the pin channel
 between the weight banks' columns at the south end of their gap, where
-the spine's repeaters stand and the grid reaches M7 through 3 vias.
+the spine's repeaters stand and the rows reach the grid through two
+via stacks and one M7 strap.
 The ECO of top run 19 has not been run.
 
 The following table gives the targets against the measured figures.
