@@ -146,6 +146,11 @@ connections at the gap, are the candidates; neither has been tried.
 The lvs wells item reports the same 2,032 n-wells inside the tiles
 (signoff 1.6d); ``make check-tile-wells`` passes on this run's report.
 
+With the pending rows renewed from this run, ``signoff run
+signoff/gorai_dms.toml --only ir,slack,clocks,electrical,routing,drc,lvs``
+on the same build ends SIGNOFF PARTIAL: each of the seven checks is
+open under its row, none fails.
+
 Not run
 =======
 
