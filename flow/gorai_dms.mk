@@ -197,9 +197,18 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_STAMPS)/route
 # passes the ECO repeats the route stage's pattern of boxes, which has
 # not stopped in any top or tile route stage.
 # The ECO's fallback, a route of the whole die when the router stops
-# (eco.tcl), takes the same passes (44 violations after the route stage's
-# 5 on top run 15).
-TOP_ECO_ROUTE_ITERATIONS ?= 4
+# (eco.tcl), takes the route stage's passes (44 violations after the
+# route stage's 5 on top run 15).
+# The router keeps the wires of untouched nets in its first three passes
+# and from the fourth reroutes only around its violations, so a pass
+# there is short: the route stage's fifth took 6.8 min for 536 to 130 on
+# top run 19, against 21 to 49 min for each of the first four. With 5
+# passes the ECOs of top runs 17 and 19 ended at 56 and more violations,
+# which a reroute stage then met only after three more whole-die passes
+# (40 min for the first on top run 17). The ECO now goes on until no
+# violation is left, or 25 passes; the router stops at the first pass
+# that leaves none.
+TOP_ECO_ROUTE_ITERATIONS ?= 24
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_2_route.odb FORCE
 	@flow/common/stamp.py $@ TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
@@ -213,7 +222,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_STAMPS)/eco
 	    $(OPENROAD) flow/gorai_dms/extract.tcl > $(TOP_LOGS)/5_2_route_extract.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_2_route_extract.log; exit 1)
 	$(TOP_ENV) NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-	    TOP_FULL_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
+	    TOP_FULL_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD) flow/gorai_dms/eco.tcl \
 	    > $(TOP_LOGS)/5_3_eco.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/5_3_eco.log; exit 1)
 	$(TOP_ENV) TOP_EXTRACT_SOURCE=5_3_eco TOP_EXTRACT_SPEF=$(TOP_DIR)/eco/after.spef \
