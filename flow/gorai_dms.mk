@@ -249,15 +249,36 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_STAMPS)/repair
 	    || (tail -30 $(TOP_LOGS)/5_4_repair.log; exit 1)
 
 # ======================================================================
+# Threshold swaps after the ECO
+# ======================================================================
+
+# Slew and hold misses that the ECO's own extraction reads after its
+# router are met by swaps between threshold flavours, which keep every
+# wire (vt_swap.tcl): slew to 300 ps at SS against sign-off's 320, hold
+# to 3 ps at FF, keeping 30 ps of setup at SS through a slowed cell.
+SWAP_SETTINGS = SWAP_SLEW_PS=300 SWAP_HOLD_PS=3 SWAP_SETUP_KEEP_PS=30
+
+$(TOP_STAMPS)/swap: $(TOP_DIR)/5_3_eco.odb FORCE
+	@flow/common/stamp.py $@ $(SWAP_SETTINGS) -- $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/eco/after.spef \
+	    $(TOP_COMMON_INPUTS) flow/gorai_dms/vt_swap.tcl
+
+$(TOP_DIR)/5_5_swap.odb: $(TOP_STAMPS)/swap
+	$(TOP_ENV) $(SWAP_SETTINGS) TOP_SWAP_SOURCE=5_3_eco TOP_SWAP_SPEF=$(TOP_DIR)/eco/after.spef \
+	    $(OPENROAD) flow/gorai_dms/vt_swap.tcl > $(TOP_LOGS)/5_5_swap.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/5_5_swap.log; exit 1)
+
+# ======================================================================
 # Fill, final database and GDS
 # ======================================================================
 
-# The final stage starts from the ECO database. The reroute stage
-# (top-repair) has not yet run to its end on any top run (top run 17's
-# stopped in its second pass, with 1,792 violations after the first):
-# until it has, TOP_FINAL_SOURCE=5_4_repair takes it in by hand, and
-# TOP_FINAL_SOURCE=5_2_route signs off a route stage without an ECO.
-TOP_FINAL_SOURCE ?= 5_3_eco
+# The final stage starts from the threshold swaps on the ECO database
+# (top run 19: the ECO's router ended with no violation, and the swaps
+# took sign-off's slew misses from 3 pins to none). The reroute stage
+# (top-repair) has not run to its end on any top run and is no longer
+# needed while the ECO's router ends clean; TOP_FINAL_SOURCE=5_3_eco
+# signs off the ECO without the swaps, and TOP_FINAL_SOURCE=5_2_route a
+# route stage without an ECO.
+TOP_FINAL_SOURCE ?= 5_5_swap
 
 $(TOP_STAMPS)/final: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
 	@flow/common/stamp.py $@ $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_COMMON_INPUTS) flow/gorai_dms/final.tcl
