@@ -324,6 +324,26 @@ area without taps. Records are in the files named.
      - 130 router violations, 9 DRC markers
      - 5,918 um2 (global route and sign-off)
      - top_19_clean_rebuild.rst
+   * - top 19 ECO
+     - 2fc4330
+     - top run 19's ECO with up to 25 router passes: 0 violations after 10 (2 h 50 min); threshold swaps after it (8 drivers to LVT); sign-off: routing, DRC (0 markers), LVS shorts (0), setup, clocks (port skew 36.0 ps) and electrical pass; open hold -0.7 ps at FF (port cfg_addr[1]), IR VSS 2.105%, lvs wells (tool)
+     - +1.8 ps (sign-off, SS)
+     - 0
+     - -0.7 ps at FF (sign-off, 1 endpoint)
+     - --
+     - 0 router violations, 0 DRC markers
+     - 5,926.7 um2 (sign-off)
+     - top_19_clean_rebuild.rst
+   * - top 20
+     - 2fc4330
+     - top run 19 with an M5 pair at each side of the weight banks' pin channel and one site of padding by each collector cell; judged at global route (OpenROAD's drop estimate: channel's worst VSS point 5.15 to 2.27 mV); route stage started
+     - +9.6 ps (global route)
+     - 0 (global route)
+     - +2.5 ps at FF (global route)
+     - router count 1,241
+     - not yet routed
+     - 5,925 um2 (global route)
+     - top_20_channel_pairs.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss
@@ -334,6 +354,16 @@ area without taps. Records are in the files named.
      - --
      - --
      - checks_07_top_run13.rst
+   * - checks 11
+     - 2fc4330
+     - own checks on top run 19 after its ECO and threshold swaps: scan shift, four-state run, tile wells, IR sums (2.08%, 2.23%) pass; fences met (hub 51.0%, west strip 53.6%, collector 47.4%), tile utilization 61.5% misses; flat timing, clock report
+     - -21.2 ps flat (top +3.4 ps on its views)
+     - -0.04 ns flat
+     - -0.7 ps at FF flat (the top's own)
+     - --
+     - --
+     - --
+     - checks_11_top_run19_eco.rst
    * - checks 10
      - 2fc4330
      - own checks on top run 19's route stage (no ECO): scan shift, four-state run, tile wells, IR sums (2.10%, 2.25%) pass; hub (50.9%), west strip (53.6%) and collector (47.3%) fences met without ECO cells, tile utilization 61.5% misses; flat timing, clock report

@@ -151,10 +151,120 @@ signoff/gorai_dms.toml --only ir,slack,clocks,electrical,routing,drc,lvs``
 on the same build ends SIGNOFF PARTIAL: each of the seven checks is
 open under its row, none fails.
 
-Not run
-=======
+ECO
+===
 
-The ECO of top run 19, its sign-off and the reroute stage were not run
-in this sitting; the ECO's router took 126 minutes on top run 17. The
-route-stage figures above are those of a database without hold delay
-cells, port buffers or the leaf step.
+The ECO ran in a later sitting on the same build, with its router
+allowed up to 25 passes (commit e31c10a; top run 17's ECO took 5). On
+its own extraction of the route stage (``5_3_eco.log``):
+
+===============================  ===============  ===============
+ECO                              top run 17       top run 19
+===============================  ===============  ===============
+setup SS, before the edits       +13.5 ps         -15.9 ps
+hold SS / FF, before the edits   +6.2 / -16.7 ps  +9.2 / -7.1 ps
+pads taken out of tile and SRAM  39               37
+clock branches
+port gate and leaf hops          (leaf step:      1 gate, 2 leaves;
+                                 54.2 to 30.5 ps) 83.9 to 34.6 ps
+input ports buffered             54               52
+output-port drivers upsized      96               139
+hold delay cells                 28               78
+slew buffers                     --               5
+changed cells, neighbours        409, 1,012       511, 1,208
+nets routed again                2,361 + 15 cut   2,492 + 16 cut
+                                 on a pin         on a pin
+===============================  ===============  ===============
+
+Its router then ran 10 passes and stopped at the first that left no
+violation: 9,963, 2,515, 2,324, 185, 80, 23, 6, 4, 4 and 0, in
+2 h 50 min (the first four 43, 48, 28 and 28 min, the other six 24 min
+together) at a peak of 29.9 GB. It did not stop with DRT-1231 in any
+pass. The ECO's extraction of its result (``5_3_eco_extract.log``) reads
+setup +4.0 ps at SS, hold +8.9 ps at SS and -1.1 ps at FF.
+
+Sign-off of the ECO database
+============================
+
+The final stage, GDS and views were built from the ECO's database
+(``make build/gorai_dms/6_final.gds build/gorai_dms/views/gorai_dms.lef``),
+and ``signoff run signoff/gorai_dms.toml --record`` (signoff 1.6d) ran
+on them with the tile's run of this rebuild beside it. It ended
+SIGNOFF FAIL: 22 passed; failed: routing, drc, lvs, clocks; open: ir,
+slack, electrical.
+
+=========================  ============================  ============================
+item                       top run 19, after its ECO     top run 17, after its ECO
+=========================  ============================  ============================
+routing                    0 violations                  49 in sign-off's count
+LVS shorts                 0                             15
+DRC                        0 markers (the deck on 227    7 markers
+                           of the die's 1,131 windows)
+setup, worst corner        +1.8 ps at SS, met at every   +11.6 ps at SS
+                           corner
+hold                       -0.7 ps at FF on 1 of 15,027  +5.0 ps at FF
+                           endpoints (the port
+                           cfg_addr[1] to
+                           u_regs/cfg_addr_q[1], both
+                           modes)
+port skew core_clk         36.0 ps at SS (limit 47.3)    32.2 ps at SS
+clock slew                 37.6 ps at TT                 28.9 ps at TT
+signal slew                3 pins over 320 ps at SS      0 pins
+                           (worst u_passthru/_0737_/Y
+                           326.4 ps, u_collect/_5057_/Y
+                           326.3 ps)
+input ports unbuffered     0                             0
+IR VDD / VSS               VDD passes; VSS 2.105%        1.703% / 1.711%
+                           (14.7 mV at wire635, 64.368,
+                           138.78 um)
+power                      156.89 mW                     156.74 mW
+=========================  ============================  ============================
+
+Routing, DRC and the LVS shorts pass for the first time on the top.
+Routing, drc and clocks fail only on their pending rows, with nothing
+under them, and lvs on its shorts row and on the wells item under its
+'tool:' row. The IR miss stays where the
+route stage had it, by the weight banks' pin channel; the change for it
+is in top run 20. The lvs wells item reports the same 2,032 n-wells
+inside the tiles (signoff 1.6d).
+
+Threshold swaps
+===============
+
+The ECO's own extraction of its result (``5_3_eco_electrical.rpt``,
+``5_3_eco_hold.rpt``) reads three pins over the limit (u_passthru/_0737_/Y,
+u_collect/_5057_/Y and u_collect/_5009_/Y, 321.8 to 326.5 ps) and the
+same hold endpoint (-1.1 ps); its edits had been chosen on the route stage's extraction,
+before its router moved the wires. ``vt_swap.tcl``
+(``5_5_swap.odb``) was written for them: it swaps cells between
+threshold flavours, which keeps every wire. On this database it swapped
+the drivers of 8 nets over 300 ps at SS from RVT to LVT (the three
+above among them) and found no swap for the hold miss, whose path is
+the port and one HB1xp67 delay cell of RVT, the slowest flavour; that
+endpoint is printed as a miss and left.
+
+The final stage, GDS and views were built again from the swaps'
+database (``make TOP_FINAL_SOURCE=5_5_swap ...``) and the whole
+sign-off run again with ``--record``. It ended SIGNOFF FAIL: 22
+passed; failed: routing, drc, lvs, clocks, electrical; open: ir, slack.
+Every failed check fails only on a pending row with nothing under it,
+electrical's now among them (no pin over the slew limit); lvs also holds
+the wells item under its 'tool:' row. Open are the hold miss (-0.7 ps
+at FF, unchanged) and IR (VSS 2.105%, unchanged). Setup (+1.8 ps at SS),
+port skew (36.0 ps), clock slew (37.6 ps), power (156.89 mW) and cell
+area (5,926.7 um2) read as on the ECO's database. ``runs/signoff.csv``
+holds this run's figures. The final stage now starts from the swaps'
+database by default (commit e92bf59). The rows of routing, DRC, LVS
+shorts, clocks and electrical are removed from ``signoff/pending``, and
+the slack, ir and lvs wells rows renewed from this run.
+
+Open after this run
+===================
+
+- Hold: the port path ``cfg_addr[1]`` misses by 0.7 ps at FF. A cell
+  inserted by the ECO would need its router again; the threshold swaps
+  have no slower cell on it. Not fixed.
+- IR: VSS 2.105% at the weight banks' pin channel; top run 20 carries
+  the grid change for it.
+- The reroute stage (``5_4_repair``) was not run; with the ECO's router
+  ending clean it is no longer in the default flow.

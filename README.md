@@ -13,8 +13,8 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 <img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
 The pictures show M1 to M7 of the routed tile (tile run 6, built again
-in top run 19) and of the routed top (top run 19's route stage, without
-its ECO: hub logic and
+in top run 19) and of the routed top (top run 19 after its ECO and
+threshold swaps: hub logic and
 SRAM pair columns in the west, two rows of four tiles, the collector
 comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
@@ -106,9 +106,9 @@ count), DRC (7 markers) and LVS (15 shorts), all at the router's
 violations, and the lvs wells item (a 'tool:' row). A scripted stage
 reroutes the ECO's last violations on its database
 (`flow/gorai_dms/repair_route.tcl`, `make top-repair`); on top run 17
-it stopped in its second pass when the machine was replaced, so it has
-no result yet, and the final stage starts from the ECO's database unless
-`TOP_FINAL_SOURCE=5_4_repair` is given.
+it stopped in its second pass when the machine was replaced and has no
+result. It is taken in only with `TOP_FINAL_SOURCE=5_4_repair`; since
+top run 19 the ECO's own router runs until no violation is left.
 
 Top run 18 (`runs/top_18_spine_mouth.rst`) lines the weight banks' gap
 up with the spine, so that the spine's nets leave the hub on M2 to M4
@@ -134,7 +134,27 @@ ECO's work, and ir: VSS drops 2.124% (VDD 1.970%) in the pin channel
 between the weight banks' columns at the south end of their gap, where
 the spine's repeaters stand and the rows reach the grid through two
 via stacks and one M7 strap.
-The ECO of top run 19 has not been run.
+
+Top run 19's ECO then ran on the same build with its router allowed up
+to 25 passes; it stopped after 10 with no violation left (2 h 50 min).
+A threshold-swap stage after it (`flow/gorai_dms/vt_swap.tcl`) swaps
+cells between flavours, which keeps every wire, and is now the final
+stage's source: it took the drivers of 8 nets over 300 ps at SS to LVT.
+The sign-off of that database passes routing (0 violations), DRC (0
+markers), LVS shorts (0), setup (+1.8 ps at SS), clocks (port skew
+36.0 ps against 47.3, clock slew 37.6 ps) and electrical (no pin over
+the slew limit) for the first time together. Open are hold (-0.7 ps at
+FF on the input port cfg_addr[1], one endpoint, whose path has no
+slower cell to swap), IR (VSS 2.105% at the weight banks' pin channel;
+VDD 1.957% passes) and the lvs wells 'tool:' row.
+
+Top run 20 (`runs/top_20_channel_pairs.rst`) is top run 19 with an M5
+pair at each side of the weight banks' pin channel, where the VSS peak
+stands, and one site of padding on each side of the collector's cells.
+At global route it reads +9.6 ps at SS, hold met, overflow 1,241;
+OpenROAD's own drop estimate took the channel's worst VSS point from
+5.15 to 2.27 mV. Its route stage was started; its ECO and sign-off have
+not been run.
 
 The following table gives the targets against the measured figures.
 
@@ -148,22 +168,22 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed; 61.5% with buffered outputs (again 61.5% on the rebuilt tile, checks run 10) | checks run 1, tile run 5, checks runs 7 and 10 |
-| top fenced-region utilization | 54% | final of top run 19's route stage, no ECO cells: hub 50.9%, stage-1 strip 53.6% (strip filled to 18%), collector comb 47.3% (checks run 10); final of top run 17 after its ECO: hub 50.9%, stage-1 strip 66.3%, collector comb 46.9% (checks run 9); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks runs 10 and 9, top runs 4, 8 and 16, checks run 7 |
+| top fenced-region utilization | 54% | final of top run 19 after its ECO and threshold swaps: hub 51.0%, stage-1 strip 53.6%, collector comb 47.4% (checks run 11); final of top run 19's route stage, no ECO cells: hub 50.9%, stage-1 strip 53.6% (strip filled to 18%), collector comb 47.3% (checks run 10); final of top run 17 after its ECO: hub 50.9%, stage-1 strip 66.3%, collector comb 46.9% (checks run 9); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks runs 11, 10 and 9, top runs 4, 8 and 16, checks run 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources. With buffered outputs: PASS, 26 checks, setup +7.8 ps, hold +6.5 ps | tile run 5, top run 8, tile run 6 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
-| top setup and hold at global route | 0 | top run 19: -12.7 ps at SS (output ports scan_out[15] and [14]), hold +11.5 ps at SS and +4.9 ps at FF; top run 12: -23.3 ps at SS, hold -6.2 ps at SS and -6.0 ps at FF after repair (top run 11: -28.7 ps, -25.9 ps at FF); top run 13: -14.0 ps, hold -0.9 ps at SS and -27.3 ps at FF | top runs 19, 12 and 13 |
-| top setup and hold, routed (sign-off) | 0 | top run 19's route stage, no ECO: -13.7 ps at SS at the port scan_out[15], register paths met; hold -7.1 ps at FF (17 endpoints). Top run 17 after its ECO: +11.6 ps at SS, hold +4.4 ps at SS and +5.0 ps at FF, met at every corner. Top run 17's route stage, no ECO: +13.5 ps at SS, met at every corner; hold -9.5 ps at TT and -16.3 ps at FF (50 endpoints). top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top runs 19 and 17, top runs 11 to 13 |
-| top router violations | 0 | top run 19: 130 after the route stage's 5 passes (124 in sign-off's count), 115 in the collector column, none by the weight banks; top run 17: 143 after the route stage's 5 passes (138 in sign-off's count); its ECO's router left 56 after 5 passes (49 in sign-off's count), 54 of them by the weight banks; top run 13: 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top runs 19, 17 and 13 |
-| top clock insertion and skew, core_clk, SS | balanced against the tiles | top run 19's route stage, no ECO: 870.7 to 1,209.9 ps at the registers, port skew 83.9 ps at SS, 61.6 at TT, 50.0 at FF (checks run 10). Top run 17 after its ECO: 814.8 to 1,080.6 ps at the registers; port skew 32.2 ps at SS, 37.7 at TT, 38.4 at FF (limit 47.3); before its ECO 54.2, 53.7 and 51.1; top run 13: 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks run 10, top run 19, checks run 9, top run 17, checks run 7, top run 13 |
+| top setup and hold at global route | 0 | top run 20: +9.6 ps at SS, hold +7.0 ps at SS and +2.5 ps at FF. top run 19: -12.7 ps at SS (output ports scan_out[15] and [14]), hold +11.5 ps at SS and +4.9 ps at FF; top run 12: -23.3 ps at SS, hold -6.2 ps at SS and -6.0 ps at FF after repair (top run 11: -28.7 ps, -25.9 ps at FF); top run 13: -14.0 ps, hold -0.9 ps at SS and -27.3 ps at FF | top runs 19, 12 and 13 |
+| top setup and hold, routed (sign-off) | 0 | top run 19 after its ECO and threshold swaps: +1.8 ps at SS, met at every corner; hold -0.7 ps at FF on one endpoint (the input port cfg_addr[1]), met at SS and TT. Top run 19's route stage, no ECO: -13.7 ps at SS at the port scan_out[15], register paths met; hold -7.1 ps at FF (17 endpoints). Top run 17 after its ECO: +11.6 ps at SS, hold +4.4 ps at SS and +5.0 ps at FF, met at every corner. Top run 17's route stage, no ECO: +13.5 ps at SS, met at every corner; hold -9.5 ps at TT and -16.3 ps at FF (50 endpoints). top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top runs 19 and 17, top runs 11 to 13 |
+| top router violations | 0 | top run 19: 0 after its ECO's 10 router passes (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts); 130 after the route stage's 5 passes (124 in sign-off's count), 115 in the collector column, none by the weight banks; top run 17: 143 after the route stage's 5 passes (138 in sign-off's count); its ECO's router left 56 after 5 passes (49 in sign-off's count), 54 of them by the weight banks; top run 13: 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top runs 19, 17 and 13 |
+| top clock insertion and skew, core_clk, SS | balanced against the tiles | top run 19 after its ECO and threshold swaps: 855.2 to 1,209.9 ps at the registers (checks run 11), port skew 36.0 ps in sign-off (limit 47.3), clock slew 37.6 ps at TT. Top run 19's route stage, no ECO: 870.7 to 1,209.9 ps at the registers, port skew 83.9 ps at SS, 61.6 at TT, 50.0 at FF (checks run 10). Top run 17 after its ECO: 814.8 to 1,080.6 ps at the registers; port skew 32.2 ps at SS, 37.7 at TT, 38.4 at FF (limit 47.3); before its ECO 54.2, 53.7 and 51.1; top run 13: 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks runs 11 and 10, top run 19, checks run 9, top run 17, checks run 7, top run 13 |
 | SLVT share | 35% at most | tile 0.1%, final top 17.0% of its own cells, 1.8% of all | checks run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top run 19's route stage: 1.970% (VDD), 2.124% (VSS, fails), at the weight banks' pin channel by their gap; sums 2.10% and 2.25% (checks run 10). Top run 17 after its ECO: 1.703% (VDD), 1.711% (VSS), sums 1.83% and 1.84% (checks run 9); tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | top run 19, checks run 10, top run 17, checks run 9, tile runs 5 and 6, top run 13, checks run 7 |
-| power, peak workload | none given | 156.86 mW (top run 19's route stage); 156.74 mW (top run 17 after its ECO, tiles at 4.49 mW each of it); 157.08 mW (top run 13) | top runs 13, 17 and 19 |
-| flat timing across both levels | 0 | top run 19's route stage, no ECO: setup -19.7 ps at SS flat (pt_in_valid into the pass-through; the top on its views -14.7 ps), hold -7.1 ps at FF, the top's own (checks run 10). Top run 17 after its ECO: setup -0.8 ps at SS flat on one endpoint outside the paths across the tiles' edge (the top on its views +12.9 ps), hold met at both corners. Top run 17's route stage (no ECO): setup -26.7 ps at SS flat (the top on its views +13.5 ps), hold -16.3 ps at FF, the top's own. top run 13 after its ECO: setup -43.0 ps at SS on input port paths (the top on its views -15.0 ps; a flat session's mean clock arrival takes in the tiles' registers), data across the tiles' edge +152.4 ps and more, hold met at both corners. Top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks runs 10, 9 and 8, checks runs 5 to 7 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top run 19 after its ECO and threshold swaps: 1.957% (VDD), 2.105% (VSS, fails), at the weight banks' pin channel. Top run 19's route stage: 1.970% (VDD), 2.124% (VSS, fails), at the weight banks' pin channel by their gap; sums 2.10% and 2.25% (checks run 10). Top run 17 after its ECO: 1.703% (VDD), 1.711% (VSS), sums 1.83% and 1.84% (checks run 9); tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | top run 19, checks run 10, top run 17, checks run 9, tile runs 5 and 6, top run 13, checks run 7 |
+| power, peak workload | none given | 156.89 mW (top run 19 after its ECO and threshold swaps); 156.86 mW (top run 19's route stage); 156.74 mW (top run 17 after its ECO, tiles at 4.49 mW each of it); 157.08 mW (top run 13) | top runs 13, 17 and 19 |
+| flat timing across both levels | 0 | top run 19 after its ECO and threshold swaps: setup -21.2 ps at SS flat (the input port scan_in[7] into tile 3's scan chain; the top on its views +3.4 ps), hold -0.7 ps at FF, the top's own (checks run 11). Top run 19's route stage, no ECO: setup -19.7 ps at SS flat (pt_in_valid into the pass-through; the top on its views -14.7 ps), hold -7.1 ps at FF, the top's own (checks run 10). Top run 17 after its ECO: setup -0.8 ps at SS flat on one endpoint outside the paths across the tiles' edge (the top on its views +12.9 ps), hold met at both corners. Top run 17's route stage (no ECO): setup -26.7 ps at SS flat (the top on its views +13.5 ps), hold -16.3 ps at FF, the top's own. top run 13 after its ECO: setup -43.0 ps at SS on input port paths (the top on its views -15.0 ps; a flat session's mean clock arrival takes in the tiles' registers), data across the tiles' edge +152.4 ps and more, hold met at both corners. Top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks runs 11, 10, 9 and 8, checks runs 5 to 7 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
