@@ -33,6 +33,24 @@ set hub_box  [lindex [[[ord::get_db_block] findRegion hub] getBoundaries] 0]
 set hub_east [ord::dbu_to_microns [$hub_box xMax]]
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 \
     -offset [expr {$hub_east - 0.452}] -number_of_straps 1
+# The weight banks' pin channel (x = 63.16 to 70.16 um) holds the spine's
+# repeaters where it meets the banks' gap, about 50 BUFx16f and BUFx12f
+# in 7 x 6 um, and the SRAMs' clock buffers at its south end. The SRAM
+# grid's 2 um halos leave the regular pairs out of the channel, and
+# pdngen filled it with one pair at its middle; the cells by the banks'
+# edges drew their current up to 3 um along M1 and M2 to its via stacks:
+# VSS dropped 2.124% at wire635 (64.37, 138.78 um; top run 19's route
+# stage). Two pairs now stand in the channel, one at each side just
+# inside the halos. An offset is the centre of a pair's first (VSS)
+# strap; the west pair keeps 0.09 um from the regular pair that crosses
+# the banks' gap at x = 65.04 to 65.35 um (a first trial 0.24 um further
+# west lost its VSS strap to that pair).
+set channel [lindex [[odb::dbStringProperty_find [ord::get_db_block] pin_channels] getValue] end]
+lassign $channel channel_x0 channel_y0 channel_x1 channel_y1
+foreach offset [list [expr {$channel_x0 + 2.34}] [expr {$channel_x1 - 2.412}]] {
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+        -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 2.0

@@ -168,6 +168,16 @@ unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 100
 read_constraints $::env(TOP_FUNC_SDC)
 claim_new_cells
+
+# The collector's stripes are filled to 40%, but the legalizer packed
+# their western 18 um at 70 to 85% in 3 um bins and left the east ends
+# nearly empty (top run 19's placement); 115 of the route stage's 130
+# violations stood there, on the collector's own nets. One site of
+# padding on each side of every collector cell spreads them along the
+# stripes.
+set collector_cells [lmap inst [[[ord::get_db_block] findGroup collector] getInsts] {$inst getName}]
+set_placement_padding -instances [get_cells $collector_cells] -left 1 -right 1
+puts "padding: [llength $collector_cells] collector cells, one site each side"
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 report_stage "electrical repair"
