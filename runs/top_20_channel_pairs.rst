@@ -1,0 +1,110 @@
+.. ======================================================================
+.. top_20_channel_pairs.rst    Top run 20, pin channel pairs, collector padding
+.. ======================================================================
+
+=====================================================================
+Top run 20: M5 pairs in the weight banks' channel, collector padding
+=====================================================================
+
+Top run 20 is top run 19's flow with two changes, each aimed at a miss
+of top run 19's route stage (runs/top_19_clean_rebuild.rst). It was
+built in a worktree of its own with the tile and the top's synthesis
+copied from top run 19's build (same inputs, same stamps), on 8 threads
+a stage.
+
+Changes
+=======
+
+- ``pdn.tcl``: one more M5 pair at each side of the weight banks' pin
+  channel (x = 63.16 to 70.16 um). Top run 19's VSS peak (2.124%) stood
+  at the channel's cells by bank 0's edge, x = 63.7 to 64.5 um, whose
+  rails reached the grid only at pdngen's one pair in the channel's
+  middle (x = 66.5 to 66.8 um). The SRAM grid's 2 um halos keep the
+  regular pairs out of the channel; the new pairs stand just inside
+  them (VSS at x = 65.44 and 67.69 um, VDD at 65.63 and 67.88 um, read
+  from the floorplan database), and pdngen no longer adds its middle
+  pair.
+- ``place.tcl``: one site of padding on each side of every collector
+  cell (3,866 cells) from the first legalization on. On top run 19's
+  placement the legalizer had packed the stripes' western 18 um at 70 to
+  85% (3 um bins) and left their east ends nearly empty; 115 of the
+  route stage's 130 violations stood there.
+
+A first trial of the grid change (trial A) set the west pair 0.24 um
+further west. Its VSS strap then overlapped the regular VDD strap that
+crosses the banks' gap (x = 65.23 to 65.35 um) and pdngen dropped it,
+so the channel had one VSS strap, at x = 67.69 um, and VSS read worse in
+the probe below. The offsets now keep 0.09 um from that pair.
+
+Placement
+=========
+
+Collector stripes, cell area over 3 x 3 um bins from the west end
+(x = 355 um) eastwards, on the placement database (``3_place.odb``):
+
+=========================  ==========================================
+stripe (bin row)           top run 19 / top run 20
+=========================  ==========================================
+y = 177 to 180 um          84 70 68 76 75 73 9 2 3 /
+                           73 70 52 60 58 58 65 25 2 3
+y = 225 to 228 um          76 85 80 10 2 3 /
+                           57 64 63 64 5 2 3
+y = 105 to 108 um          65 60 58 50 56 62 52 69 49 13 /
+                           46 61 56 53 43 45 45 45 45 42
+=========================  ==========================================
+
+Setup at SS after electrical repair is +83.1 ps in both runs.
+
+Global route
+============
+
+===========================  ===============  ===============
+stage                        top run 19       top run 20
+===========================  ===============  ===============
+tree, register mean SS       902.8 ps         898.9 ps
+port registers from mean,    85.3 ps          70.4 ps
+tree stage estimate, SS
+global route, setup SS       -12.7 ps         +9.6 ps
+global route, hold SS / FF   +11.5 / +4.9 ps  +7.0 / +2.5 ps
+global route overflow        1,170            1,241
+(M6 over the tiles)          (1,159)          (1,218)
+cell area at global route    5,918 um2        5,925 um2
+===========================  ===============  ===============
+
+Trial A read -0.1 ps of setup at SS and an overflow of 1,438 at global
+route.
+
+Drop estimate
+=============
+
+OpenROAD's own static analysis (``analyze_power_grid``, typical corner,
+0.63 V, activity 0.2 on every data net, placement parasitics) on both
+global-route databases, as a probe of the two grids. It is not the
+sign-off's analysis: its power (59 mW) is well under the sign-off's
+peak workload (156.9 mW on top run 19), so only the comparison counts.
+
+==================================  ============  ============  ============
+worst VSS drop                      top run 19    trial A       top run 20
+==================================  ============  ============  ============
+whole die                           8.75 mV       8.86 mV       7.23 mV
+channel, at the banks' gap          5.15 mV       5.27 mV       2.27 mV
+(x = 62 to 71, y = 134 to 143 um)
+channel, south end (SRAM clock      8.75 mV       8.86 mV       3.28 mV
+buffers, y = 30 to 43 um)
+west channel (x = 18 to 26 um)      7.21 mV       --            7.23 mV
+whole die, VDD                      8.08 mV       6.60 mV       6.60 mV
+==================================  ============  ============  ============
+
+The worst VSS point of the die moves to the line buffers' pin channel
+under the hub (x = 24.7, y = 88.0 um, the SRAM clock buffers at its
+north end), which the change does not touch; in top run 19's sign-off
+map that channel stood below its peak.
+
+Route stage
+===========
+
+The route stage (14 threads) was started on this global-route database
+once top run 19's ECO had finished, and ran beside top run 19's two
+sign-off runs; its first pass left 23,085 violations (top run 19:
+25,113). It had not finished when this record was written, and the ECO,
+threshold swaps and sign-off of top run 20 have not been run.
