@@ -241,7 +241,14 @@ threshold flavours, which keeps every wire. On this database it swapped
 the drivers of 8 nets over 300 ps at SS from RVT to LVT (the three
 above among them) and found no swap for the hold miss, whose path is
 the port and one HB1xp67 delay cell of RVT, the slowest flavour; that
-endpoint is printed as a miss and left.
+endpoint is printed as a miss and left. A later step of the same stage
+(commit after e92bf59) takes such a path's capture clock one flavour
+faster at its last buffer, kept only if nothing else falls under a
+margin. Run again on this database, it swapped
+``clkbuf_2_1__f_u_regs/cfg_input_clk`` to SLVT: the path went from
+-1.1 to -0.7 ps on the ECO's extraction and one other endpoint fell
+under the 3 ps margin, so the step undid the swap. The stage's result
+is the same 8 swaps, and the sign-off below is of that database.
 
 The final stage, GDS and views were built again from the swaps'
 database (``make TOP_FINAL_SOURCE=5_5_swap ...``) and the whole

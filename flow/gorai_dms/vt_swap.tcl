@@ -15,7 +15,9 @@
 # - Hold: on every path under SWAP_HOLD_PS at FF, the data cells from the
 #   endpoint back take the next slower flavour (SL to L to R), each only
 #   where the worst setup slack at SS through it stays above
-#   SWAP_SETUP_KEEP_PS, until the path has its margin.
+#   SWAP_SETUP_KEEP_PS, until the path has its margin. A path that has
+#   no such cell left takes the last buffer of its capture clock one
+#   flavour faster, kept only where nothing else falls under a margin.
 #
 # Whatever a swap cannot reach is printed as a miss and left in place.
 
@@ -124,6 +126,7 @@ proc worst_setup_through {inst} {
     return $worst
 }
 
+set leaf_misses {}
 set paths [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
                -endpoint_path_count 1 -slack_max $hold_margin]
 foreach path $paths {
@@ -152,7 +155,68 @@ foreach path $paths {
     }
     set now [hold_slack $end]
     if {$now < $hold_margin} {
-        puts [format "miss: hold %.1f ps at %s (was %.1f ps), no swap left on its path" $now $end $slack]
+        lappend leaf_misses $end
+    }
+}
+
+# A path with no data cell left to slow (a port into one delay cell of
+# RVT, top run 19) takes its capture register's clock one flavour faster
+# at its last buffer, so that the clock arrives earlier. The swap is
+# kept only if the path gains and no other endpoint falls under the hold
+# margin or under the setup margin at SS; else it is undone.
+proc clock_driver {end} {
+    set pin [get_pins $end]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        return [$driver getInst]
+    }
+    return ""
+}
+proc hold_endpoints_under {margin} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        lappend names [get_full_name [get_property $path endpoint]]
+    }
+    return [lsort $names]
+}
+foreach end $leaf_misses {
+    set slack [hold_slack $end]
+    set leaf [clock_driver $end]
+    set twin ""
+    if {$leaf ne ""} { set twin [flavour_twin [[$leaf getMaster] getName] -1] }
+    if {$twin eq ""} {
+        puts [format "miss: hold %.1f ps at %s, no swap left on its path or its clock" $slack $end]
+        incr misses
+        continue
+    }
+    set others [hold_endpoints_under $hold_margin]
+    set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set from [[$leaf getMaster] getName]
+    swap_cell $leaf $twin
+    set now [hold_slack $end]
+    set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set new {}
+    foreach name [hold_endpoints_under $hold_margin] {
+        if {$name ne $end && $name ni $others} { lappend new $name }
+    }
+    if {$now <= $slack || [llength $new] || ($setup_after < $setup_before && $setup_after < $setup_keep)} {
+        puts [format "clock: %s undone (%s: %.1f to %.1f ps, %d new endpoints under the margin, setup %.1f to %.1f ps)" \
+                  [$leaf getName] $end $slack $now [llength $new] $setup_before $setup_after]
+        swap_cell $leaf $from
+        puts [format "miss: hold %.1f ps at %s, no swap left on its path or its clock" $slack $end]
+        incr misses
+        continue
+    }
+    puts [format "clock: %s for %s, %.1f to %.1f ps" [$leaf getName] $end $slack $now]
+    incr swaps
+    if {$now < $hold_margin} {
+        puts [format "miss: hold %.1f ps at %s after its clock swap" $now $end]
         incr misses
     }
 }
