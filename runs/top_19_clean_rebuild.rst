@@ -242,7 +242,7 @@ the drivers of 8 nets over 300 ps at SS from RVT to LVT (the three
 above among them) and found no swap for the hold miss, whose path is
 the port and one HB1xp67 delay cell of RVT, the slowest flavour; that
 endpoint is printed as a miss and left. A later step of the same stage
-(commit after e92bf59) takes such a path's capture clock one flavour
+(commit 97c7d29) takes such a path's capture clock one flavour
 faster at its last buffer, kept only if nothing else falls under a
 margin. Run again on this database, it swapped
 ``clkbuf_2_1__f_u_regs/cfg_input_clk`` to SLVT: the path went from
