@@ -336,12 +336,12 @@ area without taps. Records are in the files named.
      - top_19_clean_rebuild.rst
    * - top 20
      - 2fc4330
-     - top run 19 with an M5 pair at each side of the weight banks' pin channel and one site of padding by each collector cell; judged at global route (OpenROAD's drop estimate: channel's worst VSS point 5.15 to 2.27 mV); route stage started
+     - top run 19 with an M5 pair at each side of the weight banks' pin channel and one site of padding by each collector cell; judged at global route (OpenROAD's drop estimate: channel's worst VSS point 5.15 to 2.27 mV); route stage 36 violations after 5 passes (top run 19: 130), ECO not run
      - +9.6 ps (global route)
      - 0 (global route)
      - +2.5 ps at FF (global route)
      - router count 1,241
-     - not yet routed
+     - 36 router violations (route stage)
      - 5,925 um2 (global route)
      - top_20_channel_pairs.rst
    * - checks 7

@@ -105,6 +105,17 @@ Route stage
 
 The route stage (14 threads) was started on this global-route database
 once top run 19's ECO had finished, and ran beside top run 19's two
-sign-off runs; its first pass left 23,085 violations (top run 19:
-25,113). It had not finished when this record was written, and the ECO,
-threshold swaps and sign-off of top run 20 have not been run.
+sign-off runs and its own checks, which slowed it: 3 h 32 min (detailed
+router), against 2 h 25 min for top run 19 alone, at a peak of 26.9 GB.
+Its five passes left 23,085, 4,495, 3,485, 244 and 36 violations (top
+run 19: 25,113, 5,534, 4,189, 536 and 130). Read from
+``5_2_route_drc.rpt`` in 20 um squares: 24 of the 36 stand at x = 360 to
+380, y = 160 to 180 um in the collector column (top run 19: 50 there,
+115 in the whole column), 6 more in the column at x = 360 to 400,
+y = 120 to 140 and 180 to 200 um, 3 at the die's west edge (y = 160 to
+180 um), 2 at the hub's west side and 1 at the banks' gap. By type: 11
+metal spacing, 10 end-of-line keep-out, 8 shorts, 5 cut spacing and 2
+end-of-line spacing.
+
+The ECO, threshold swaps and sign-off of top run 20 have not been run;
+its build folder holds the route stage's database.

@@ -153,8 +153,9 @@ pair at each side of the weight banks' pin channel, where the VSS peak
 stands, and one site of padding on each side of the collector's cells.
 At global route it reads +9.6 ps at SS, hold met, overflow 1,241;
 OpenROAD's own drop estimate took the channel's worst VSS point from
-5.15 to 2.27 mV. Its route stage was started; its ECO and sign-off have
-not been run.
+5.15 to 2.27 mV. Its route stage left 36 violations (top run 19: 130),
+24 of them in one 20 um square of the collector column; its ECO, swaps
+and sign-off have not been run.
 
 The following table gives the targets against the measured figures.
 
