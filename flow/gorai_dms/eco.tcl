@@ -255,6 +255,12 @@ puts "FIGURE eco_port_drivers_upsized $port_drivers_upsized"
 # after the clock edits above and before the first hold edit, which
 # invalidates the timer's paths.
 set hold_margin  6.0
+# A path from an input port starts on the port's net, which runs from
+# the die's edge and is rerouted with its neighbours: in top run 19 the
+# ECO's router took cfg_addr[1]'s net from 32.3 to 21.0 ps at FF and its
+# hold cell's delay from 28.1 to 23.0 ps, and the path went from +15.5
+# to -0.7 ps. Such paths take a margin of 20 ps.
+set port_hold_margin 20.0
 set buffer_delay {fast 15.0 slow 40.0}
 set delay_cells {
     HB1xp67_ASAP7_75t_R {fast 18 slow 50}
@@ -282,21 +288,23 @@ set hold_delay_cells 0
 set misses {}
 set listed {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $hold_margin] {
+                  -slack_max [expr {max($hold_margin, $port_hold_margin)}]] {
     set end [get_property $path endpoint]
     set start [get_property $path startpoint]
     if {$end eq "NULL"} continue
     set from_port [expr {$start ne "NULL" && [$start is_top_level_port]}]
+    set margin [expr {$from_port ? $port_hold_margin : $hold_margin}]
+    if {[get_property $path slack] >= $margin} continue
     set name [get_full_name $end]
     set branch [eco_tile_branch $path]
     if {$branch ne ""} { set name $branch }
     if {[dict exists $listed $name]} continue
     dict set listed $name 1
-    lappend misses [list $name [get_property $path slack] $from_port [$end is_top_level_port]]
+    lappend misses [list $name [get_property $path slack] $from_port [$end is_top_level_port] $margin]
 }
 set hold_kept 0
 foreach miss $misses {
-    lassign $miss name slack from_port to_port
+    lassign $miss name slack from_port to_port margin
     # An output port takes one delay cell after the driver of its net
     # (top run 11: pt_out_data[59] missed hold at the port, the first
     # ECO attempt stopped on it with STA-2200).
@@ -304,7 +312,7 @@ foreach miss $misses {
         set port [get_ports $name]
         set cell HB4xp67_ASAP7_75t_R
         foreach {candidate delays} $delay_cells {
-            if {[dict get $delays fast] >= $hold_margin - $slack} { set cell $candidate; break }
+            if {[dict get $delays fast] >= $margin - $slack} { set cell $candidate; break }
         }
         incr hold_delay_cells
         if {[catch {insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] \
@@ -315,7 +323,7 @@ foreach miss $misses {
         continue
     }
     set pin [get_pins $name]
-    set need [expr {$hold_margin - $slack}]
+    set need [expr {$margin - $slack}]
     set setup [get_property $pin slack_max]
     set cell HB4xp67_ASAP7_75t_R
     foreach {candidate delays} $delay_cells {
