@@ -344,6 +344,16 @@ area without taps. Records are in the files named.
      - 36 router violations (route stage)
      - 5,925 um2 (global route)
      - top_20_channel_pairs.rst
+   * - top 20 ECO
+     - 2fc4330
+     - top run 20's ECO with a hold margin of 20 ps on paths from input ports: 0 violations after 7 router passes (3 h 28 min); threshold swaps changed 1 cell; sign-off: 26 checks pass (routing 0, DRC 0 markers, LVS shorts and opens 0, setup, hold, clocks with port skew 39.8 ps, electrical, IR 1.511% VDD and 1.669% VSS); failed only on the emptied pending rows of slack and ir; lvs wells open (tool)
+     - +11.3 ps (sign-off, SS)
+     - 0
+     - +5.6 ps at FF (sign-off)
+     - --
+     - 0 router violations, 0 DRC markers
+     - 5,938.3 um2 (sign-off)
+     - top_20_channel_pairs.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss
@@ -354,6 +364,16 @@ area without taps. Records are in the files named.
      - --
      - --
      - checks_07_top_run13.rst
+   * - checks 12
+     - 2fc4330
+     - own checks on top run 20 after its ECO and threshold swaps: scan shift, four-state run, tile wells, IR sums (1.64%, 1.79%) pass; hub (51.1%) and collector (47.6%) fences met, west strip 54.7% and tile utilization 61.5% miss; flat timing, clock report
+     - -10.0 ps flat (top +11.8 ps on its views)
+     - -0.01 ns flat
+     - met flat (+5.6 ps at FF)
+     - --
+     - --
+     - --
+     - checks_12_top_run20_eco.rst
    * - checks 11
      - 2fc4330
      - own checks on top run 19 after its ECO and threshold swaps: scan shift, four-state run, tile wells, IR sums (2.08%, 2.23%) pass; fences met (hub 51.0%, west strip 53.6%, collector 47.4%), tile utilization 61.5% misses; flat timing, clock report

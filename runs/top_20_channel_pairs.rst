@@ -117,5 +117,75 @@ y = 120 to 140 and 180 to 200 um, 3 at the die's west edge (y = 160 to
 metal spacing, 10 end-of-line keep-out, 8 shorts, 5 cut spacing and 2
 end-of-line spacing.
 
-The ECO, threshold swaps and sign-off of top run 20 have not been run;
-its build folder holds the route stage's database.
+ECO
+===
+
+The ECO (``make build/gorai_dms/5_3_eco.odb``, 14 threads, alone on the
+machine) ran on the route stage's database with one change since top
+run 19 (commit 1a84aa9): a path that starts at an input port gets hold
+cells up to a margin of 20 ps, other paths up to 6 ps as before. In top
+run 19 the ECO's router had taken the net of the port ``cfg_addr[1]``
+from 32.3 to 21.0 ps at FF and that path from +15.5 to -0.7 ps.
+
+========================================  ============================================  =================================
+figure                                    top run 19                                    top run 20
+========================================  ============================================  =================================
+route stage, setup SS (ECO's extraction)  -15.9 ps                                      +22.3 ps
+route stage, hold FF                      -7.1 ps                                       -14.5 ps
+hold delay cells / BUFx2 added            78 / 0                                        148 / 4
+input ports buffered                      52                                            52
+port drivers upsized                      139                                           154
+cells changed / neighbours moved          511 / 1,208                                   669 / 1,696
+nets rerouted                             2,492                                         3,328
+router passes                             10                                            7
+violations after each pass                9,963, 2,515, 2,324, 185, 80, 23, 6, 4, 4, 0  10,000, 2,398, 2,242, 93, 7, 7, 0
+router time, peak memory                  2 h 50 min, 29.9 GB                           3 h 28 min, 29.9 GB
+after the ECO, setup SS / hold FF         +4.0 / -1.1 ps                                +12.5 / +5.6 ps
+========================================  ============================================  =================================
+
+The whole stage took 3 h 36 min (23:27 to 03:03, with the extraction
+before and after it).
+
+Threshold swaps
+===============
+
+``vt_swap.tcl`` found no net over 300 ps at SS and no hold path under
+3 ps; it swapped one cell (``u_collect/_5166_``, INVx1 from RVT to LVT)
+and left setup +12.5 ps at SS and hold +5.6 ps at SS and FF on the ECO's
+own extraction. Swaps, final stage, GDS and views took 5 minutes.
+
+Sign-off
+========
+
+``signoff run signoff/gorai_dms.toml --record --out
+build/signoff/gorai_dms`` (signoff 1.6d) on the final database, 26
+minutes: 26 checks passed. It ended SIGNOFF FAIL only because the
+pending rows of slack and ir had nothing left under them; the lvs wells
+item stayed open on its 'tool:' row. Both rows were removed, and a
+second whole run of the same build with the renewed pending list
+(``--out build/signoff/gorai_dms_open``, no ``--record``) followed.
+
+==============================  =======================  ====================
+item                            top run 19 after ECO     top run 20 after ECO
+==============================  =======================  ====================
+setup, SS (worst of modes)      +1.8 ps                  +11.3 ps
+hold, worst corner              -0.7 ps FF               +5.6 ps SS, +5.6 FF
+port skew, core_clk, SS         36.0 ps                  39.8 ps (limit 47.3)
+clock slew, TT                  37.6 ps                  34.5 ps
+slew, worst pin                 under 320 ps             293.4 ps
+routing, DRC, LVS shorts        0, 0, 0                  0, 0, 0
+IR, VDD                         1.957%                   1.511% (tile_trunk_3)
+IR, VSS                         2.105%                   1.669% (line buffer
+                                                         SRAM 2)
+power, peak workload            156.89 mW                156.57 mW
+cell area                       5,926.7 um2              5,938.3 um2
+lvs wells                       2,032 (tool row)         2,032 (tool row)
+==============================  =======================  ====================
+
+The pin channel's VSS peak (14.7 mV in top run 19) is gone from the map;
+the worst VSS point is now the line buffers' SRAM 2 at the die's
+south-west (11.7 mV), the second worst of top run 19's map, and the
+worst VDD point the tile clock trunk's third buffer (10.6 mV).
+
+The project's own checks on this build are in
+``runs/checks_12_top_run20_eco.rst``.

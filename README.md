@@ -13,15 +13,15 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 <img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
 The pictures show M1 to M7 of the routed tile (tile run 6, built again
-in top run 19) and of the routed top (top run 19 after its ECO and
+in top run 19) and of the routed top (top run 20 after its ECO and
 threshold swaps: hub logic and
 SRAM pair columns in the west, two rows of four tiles, the collector
 comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
 `_VSS.png` map the tile's static drop per rail (tile run 6), and
-`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 19,
-the same database; the dark spot is the VSS peak in the weight banks'
-pin channel);
+`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 20,
+the same database; VSS is worst at the line buffers' SRAM 2 in the
+south-west, VDD at the tile clock trunk);
 `doc/images/gorai_dms_placed.png` is top run 16 at global route (hub
 logic over the west column in blue, the stage-1 strip in red, the
 collector comb in green, repeater strips in violet) and
@@ -44,7 +44,15 @@ the sign-off's rtl check can pair the front end's registers (top run 8).
 
 The design is not signed off. The tile is routed to GDS and signed off:
 its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6, and
-tile run 6 with buffered outputs).
+tile run 6 with buffered outputs). The top (top run 20 after its ECO
+and threshold swaps, `runs/top_20_channel_pairs.rst`) passes every
+check of its whole run except one item, lvs `wells`, which the command
+cannot judge on a top with hardened blocks (see Tools) and which stays
+open on a 'tool:' row: its verdict is SIGNOFF OPEN, not PASS. Three of
+the project's own targets are missed on the same build (checks run 12):
+tile utilization 61.5% against 58%, the top's west stage-1 strip 54.7%
+against 54%, and flat setup -10.0 ps at SS on the input port
+`mos_valid` (the top on its views +11.8 ps).
 
 Top run 13 is the first `make signoff` from a clean checkout: a clone
 of commit 6c55f34 with an empty build folder, built in two sittings on
@@ -150,12 +158,20 @@ VDD 1.957% passes) and the lvs wells 'tool:' row.
 
 Top run 20 (`runs/top_20_channel_pairs.rst`) is top run 19 with an M5
 pair at each side of the weight banks' pin channel, where the VSS peak
-stands, and one site of padding on each side of the collector's cells.
-At global route it reads +9.6 ps at SS, hold met, overflow 1,241;
-OpenROAD's own drop estimate took the channel's worst VSS point from
-5.15 to 2.27 mV. Its route stage left 36 violations (top run 19: 130),
-24 of them in one 20 um square of the collector column; its ECO, swaps
-and sign-off have not been run.
+stood, and one site of padding on each side of the collector's cells.
+At global route it read +9.6 ps at SS, hold met, overflow 1,241. Its
+route stage left 36 violations (top run 19: 130). Its ECO gives paths
+from input ports a hold margin of 20 ps (6 ps elsewhere), since top run
+19's ECO router had taken 11 ps off the port net of cfg_addr[1]; the
+ECO's router stopped after 7 passes with no violation left (3 h 28
+min), and the threshold swaps changed one cell. Its sign-off passes 26
+checks: setup +11.3 ps at SS, hold +5.6 ps at SS and FF, port skew
+39.8 ps (limit 47.3), clock slew 34.5 ps, no pin over the slew limit,
+routing 0, DRC 0 markers, LVS shorts and opens 0, IR 1.511% (VDD) and
+1.669% (VSS, now at the line buffers' SRAM 2; the pin channel's peak is
+gone), power 156.57 mW. The run failed only on the pending rows of
+slack and ir, which had nothing left under them and were removed; a
+second whole run of the same build followed with the renewed list.
 
 The following table gives the targets against the measured figures.
 
@@ -169,22 +185,22 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed, 61.2% routed; 61.5% with buffered outputs (again 61.5% on the rebuilt tile, checks run 10) | checks run 1, tile run 5, checks runs 7 and 10 |
-| top fenced-region utilization | 54% | final of top run 19 after its ECO and threshold swaps: hub 51.0%, stage-1 strip 53.6%, collector comb 47.4% (checks run 11); final of top run 19's route stage, no ECO cells: hub 50.9%, stage-1 strip 53.6% (strip filled to 18%), collector comb 47.3% (checks run 10); final of top run 17 after its ECO: hub 50.9%, stage-1 strip 66.3%, collector comb 46.9% (checks run 9); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks runs 11, 10 and 9, top runs 4, 8 and 16, checks run 7 |
+| top fenced-region utilization | 54% | final of top run 20 after its ECO and threshold swaps: hub 51.1%, stage-1 strip 54.7% (miss; 39 of the ECO's hold cells stand in it), collector comb 47.6% (checks run 12); final of top run 19 after its ECO and threshold swaps: hub 51.0%, stage-1 strip 53.6%, collector comb 47.4% (checks run 11); final of top run 19's route stage, no ECO cells: hub 50.9%, stage-1 strip 53.6% (strip filled to 18%), collector comb 47.3% (checks run 10); final of top run 17 after its ECO: hub 50.9%, stage-1 strip 66.3%, collector comb 46.9% (checks run 9); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks runs 12, 11, 10 and 9, top runs 4, 8 and 16, checks run 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources. With buffered outputs: PASS, 26 checks, setup +7.8 ps, hold +6.5 ps | tile run 5, top run 8, tile run 6 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
 | top setup and hold at global route | 0 | top run 20: +9.6 ps at SS, hold +7.0 ps at SS and +2.5 ps at FF. top run 19: -12.7 ps at SS (output ports scan_out[15] and [14]), hold +11.5 ps at SS and +4.9 ps at FF; top run 12: -23.3 ps at SS, hold -6.2 ps at SS and -6.0 ps at FF after repair (top run 11: -28.7 ps, -25.9 ps at FF); top run 13: -14.0 ps, hold -0.9 ps at SS and -27.3 ps at FF | top runs 19, 12 and 13 |
-| top setup and hold, routed (sign-off) | 0 | top run 19 after its ECO and threshold swaps: +1.8 ps at SS, met at every corner; hold -0.7 ps at FF on one endpoint (the input port cfg_addr[1]), met at SS and TT. Top run 19's route stage, no ECO: -13.7 ps at SS at the port scan_out[15], register paths met; hold -7.1 ps at FF (17 endpoints). Top run 17 after its ECO: +11.6 ps at SS, hold +4.4 ps at SS and +5.0 ps at FF, met at every corner. Top run 17's route stage, no ECO: +13.5 ps at SS, met at every corner; hold -9.5 ps at TT and -16.3 ps at FF (50 endpoints). top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top runs 19 and 17, top runs 11 to 13 |
-| top router violations | 0 | top run 19: 0 after its ECO's 10 router passes (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts); 130 after the route stage's 5 passes (124 in sign-off's count), 115 in the collector column, none by the weight banks; top run 17: 143 after the route stage's 5 passes (138 in sign-off's count); its ECO's router left 56 after 5 passes (49 in sign-off's count), 54 of them by the weight banks; top run 13: 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top runs 19, 17 and 13 |
-| top clock insertion and skew, core_clk, SS | balanced against the tiles | top run 19 after its ECO and threshold swaps: 855.2 to 1,209.9 ps at the registers (checks run 11), port skew 36.0 ps in sign-off (limit 47.3), clock slew 37.6 ps at TT. Top run 19's route stage, no ECO: 870.7 to 1,209.9 ps at the registers, port skew 83.9 ps at SS, 61.6 at TT, 50.0 at FF (checks run 10). Top run 17 after its ECO: 814.8 to 1,080.6 ps at the registers; port skew 32.2 ps at SS, 37.7 at TT, 38.4 at FF (limit 47.3); before its ECO 54.2, 53.7 and 51.1; top run 13: 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks runs 11 and 10, top run 19, checks run 9, top run 17, checks run 7, top run 13 |
+| top setup and hold, routed (sign-off) | 0 | top run 20 after its ECO and threshold swaps: +11.3 ps at SS, hold +5.6 ps at SS and FF, met at every corner in both modes. Top run 19 after its ECO and threshold swaps: +1.8 ps at SS, met at every corner; hold -0.7 ps at FF on one endpoint (the input port cfg_addr[1]), met at SS and TT. Top run 19's route stage, no ECO: -13.7 ps at SS at the port scan_out[15], register paths met; hold -7.1 ps at FF (17 endpoints). Top run 17 after its ECO: +11.6 ps at SS, hold +4.4 ps at SS and +5.0 ps at FF, met at every corner. Top run 17's route stage, no ECO: +13.5 ps at SS, met at every corner; hold -9.5 ps at TT and -16.3 ps at FF (50 endpoints). top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top runs 20, 19 and 17, top runs 11 to 13 |
+| top router violations | 0 | top run 20: 0 after its ECO's 7 router passes (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts and opens); 36 after the route stage's 5 passes. Top run 19: 0 after its ECO's 10 router passes (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts); 130 after the route stage's 5 passes (124 in sign-off's count), 115 in the collector column, none by the weight banks; top run 17: 143 after the route stage's 5 passes (138 in sign-off's count); its ECO's router left 56 after 5 passes (49 in sign-off's count), 54 of them by the weight banks; top run 13: 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top runs 20, 19, 17 and 13 |
+| top clock insertion and skew, core_clk, SS | balanced against the tiles | top run 20 after its ECO and threshold swaps: 846.9 to 1,186.4 ps at the registers (checks run 12), port skew 39.8 ps in sign-off (limit 47.3), clock slew 34.5 ps at TT. Top run 19 after its ECO and threshold swaps: 855.2 to 1,209.9 ps at the registers (checks run 11), port skew 36.0 ps in sign-off (limit 47.3), clock slew 37.6 ps at TT. Top run 19's route stage, no ECO: 870.7 to 1,209.9 ps at the registers, port skew 83.9 ps at SS, 61.6 at TT, 50.0 at FF (checks run 10). Top run 17 after its ECO: 814.8 to 1,080.6 ps at the registers; port skew 32.2 ps at SS, 37.7 at TT, 38.4 at FF (limit 47.3); before its ECO 54.2, 53.7 and 51.1; top run 13: 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks run 12, top run 20, checks runs 11 and 10, top run 19, checks run 9, top run 17, checks run 7, top run 13 |
 | SLVT share | 35% at most | tile 0.1%, final top 17.0% of its own cells, 1.8% of all | checks run 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top run 19 after its ECO and threshold swaps: 1.957% (VDD), 2.105% (VSS, fails), at the weight banks' pin channel. Top run 19's route stage: 1.970% (VDD), 2.124% (VSS, fails), at the weight banks' pin channel by their gap; sums 2.10% and 2.25% (checks run 10). Top run 17 after its ECO: 1.703% (VDD), 1.711% (VSS), sums 1.83% and 1.84% (checks run 9); tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | top run 19, checks run 10, top run 17, checks run 9, tile runs 5 and 6, top run 13, checks run 7 |
-| power, peak workload | none given | 156.89 mW (top run 19 after its ECO and threshold swaps); 156.86 mW (top run 19's route stage); 156.74 mW (top run 17 after its ECO, tiles at 4.49 mW each of it); 157.08 mW (top run 13) | top runs 13, 17 and 19 |
-| flat timing across both levels | 0 | top run 19 after its ECO and threshold swaps: setup -21.2 ps at SS flat (the input port scan_in[7] into tile 3's scan chain; the top on its views +3.4 ps), hold -0.7 ps at FF, the top's own (checks run 11). Top run 19's route stage, no ECO: setup -19.7 ps at SS flat (pt_in_valid into the pass-through; the top on its views -14.7 ps), hold -7.1 ps at FF, the top's own (checks run 10). Top run 17 after its ECO: setup -0.8 ps at SS flat on one endpoint outside the paths across the tiles' edge (the top on its views +12.9 ps), hold met at both corners. Top run 17's route stage (no ECO): setup -26.7 ps at SS flat (the top on its views +13.5 ps), hold -16.3 ps at FF, the top's own. top run 13 after its ECO: setup -43.0 ps at SS on input port paths (the top on its views -15.0 ps; a flat session's mean clock arrival takes in the tiles' registers), data across the tiles' edge +152.4 ps and more, hold met at both corners. Top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks runs 11, 10, 9 and 8, checks runs 5 to 7 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top run 20 after its ECO and threshold swaps: 1.511% (VDD, at the tile clock trunk), 1.669% (VSS, at the line buffers' SRAM 2), sums 1.64% and 1.79% (checks run 12). Top run 19 after its ECO and threshold swaps: 1.957% (VDD), 2.105% (VSS, fails), at the weight banks' pin channel. Top run 19's route stage: 1.970% (VDD), 2.124% (VSS, fails), at the weight banks' pin channel by their gap; sums 2.10% and 2.25% (checks run 10). Top run 17 after its ECO: 1.703% (VDD), 1.711% (VSS), sums 1.83% and 1.84% (checks run 9); tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | top run 20, checks run 12, top run 19, checks run 10, top run 17, checks run 9, tile runs 5 and 6, top run 13, checks run 7 |
+| power, peak workload | none given | 156.57 mW (top run 20 after its ECO and threshold swaps); 156.89 mW (top run 19 after its ECO and threshold swaps); 156.86 mW (top run 19's route stage); 156.74 mW (top run 17 after its ECO, tiles at 4.49 mW each of it); 157.08 mW (top run 13) | top runs 13, 17, 19 and 20 |
+| flat timing across both levels | 0 | top run 20 after its ECO and threshold swaps: setup -10.0 ps at SS flat (the input port mos_valid into a front-end clock gate enable; the top on its views +11.8 ps), hold met at both corners (checks run 12). Top run 19 after its ECO and threshold swaps: setup -21.2 ps at SS flat (the input port scan_in[7] into tile 3's scan chain; the top on its views +3.4 ps), hold -0.7 ps at FF, the top's own (checks run 11). Top run 19's route stage, no ECO: setup -19.7 ps at SS flat (pt_in_valid into the pass-through; the top on its views -14.7 ps), hold -7.1 ps at FF, the top's own (checks run 10). Top run 17 after its ECO: setup -0.8 ps at SS flat on one endpoint outside the paths across the tiles' edge (the top on its views +12.9 ps), hold met at both corners. Top run 17's route stage (no ECO): setup -26.7 ps at SS flat (the top on its views +13.5 ps), hold -16.3 ps at FF, the top's own. top run 13 after its ECO: setup -43.0 ps at SS on input port paths (the top on its views -15.0 ps; a flat session's mean clock arrival takes in the tiles' registers), data across the tiles' edge +152.4 ps and more, hold met at both corners. Top run 12 after its ECO: setup -310.8 ps at SS (the top on the views -344.3 ps), hold +4.3 ps at SS and -10.8 ps at FF, the top's own. Top run 11 (no ECO): -94.0 ps, hold -39.8 ps at FF | checks runs 12, 11, 10, 9 and 8, checks runs 5 to 7 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
