@@ -68,7 +68,7 @@ check-flat-timing-%: FORCE
 	    FLAT_TOP_SPEF="$(CHECK_TOP_SPEF_$*)" FLAT_TILE_SPEF="$(CHECK_TILE_SPEF_$*)" \
 	    FLAT_TILE_LIB=$(CHECK_TILE_LIB_$*) FLAT_PROPAGATED=$(CHECK_PROPAGATED) FLOW_HOME=$(FLOW_HOME) \
 	    $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$(view)_$*.log 2>&1 \
-	    || (grep -h 'FAIL\|Error' $(CHECKS_DIR)/flat_timing/$(view)_$*.log; exit 1);)
+	    || (grep -h 'FAIL\|MISS\|Error' $(CHECKS_DIR)/flat_timing/$(view)_$*.log; exit 1);)
 	@grep -h FIGURE $(CHECKS_DIR)/flat_timing/flat_$*.log
 	@cat $(CHECKS_DIR)/flat_timing/difference_$*.txt
 

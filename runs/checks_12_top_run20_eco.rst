@@ -79,6 +79,12 @@ tiles' registers as well: its reference pin is a register inside tile
 5 (``u_tile_5/g_lane[25].u_lane/accum[16]``, 858.1 ps at SS). Hold is
 met at both corners, flat and on the views.
 
-The flat step prints its figures and fails only when it cannot run; it
-judges no slack, so its make exited 0 with the setup miss above, which
-is read from the figures and listed in ``signoff/pending``.
+In this run the flat step printed its figures and failed only when it
+could not run; it judged no slack, so its make exited 0 with the setup
+miss above. ``scripts/flat_timing.tcl`` now ends its flat view with a
+verdict (``FLAT TIMING MISS`` and exit 1 on a negative worst setup or
+hold slack, ``FLAT TIMING PASS`` otherwise). Its flat view was run again
+by hand on the same netlists and SPEF, into ``build/checks/flat_verdict``
+(a copy of the step's folder): ``FLAT TIMING MISS at the slow corner:
+setup_wns -10.0 ps`` with exit 1, and ``FLAT TIMING PASS at the fast
+corner``. The miss stands in ``signoff/pending``.

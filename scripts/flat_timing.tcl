@@ -262,3 +262,24 @@ if {$view eq "flat"} {
     }
     close $report
 }
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+# The flat session's worst setup and hold slack, which neither level's
+# sign-off sees, must be met; the step fails on a miss, after its
+# figures and the comparison above are written.
+if {$view eq "flat"} {
+    set misses {}
+    foreach name {setup_wns hold_wns} {
+        set value [dict get $figures $name]
+        if {![string is double -strict $value]} { stop "$name is '$value', not a slack" }
+        if {$value < 0} { lappend misses "$name $value ps" }
+    }
+    if {[llength $misses]} {
+        puts "FLAT TIMING MISS at the $corner corner: [join $misses {, }]"
+        exit 1
+    }
+    puts "FLAT TIMING PASS at the $corner corner"
+}
