@@ -346,7 +346,7 @@ area without taps. Records are in the files named.
      - top_20_channel_pairs.rst
    * - top 20 ECO
      - 2fc4330
-     - top run 20's ECO with a hold margin of 20 ps on paths from input ports: 0 violations after 7 router passes (3 h 28 min); threshold swaps changed 1 cell; sign-off: 26 checks pass (routing 0, DRC 0 markers, LVS shorts and opens 0, setup, hold, clocks with port skew 39.8 ps, electrical, IR 1.511% VDD and 1.669% VSS); failed only on the emptied pending rows of slack and ir; lvs wells open (tool)
+     - top run 20's ECO with a hold margin of 20 ps on paths from input ports: 0 violations after 7 router passes (3 h 28 min); threshold swaps changed 1 cell; sign-off: 26 checks pass (routing 0, DRC 0 markers, LVS shorts and opens 0, setup, hold, clocks with port skew 39.8 ps, electrical, IR 1.511% VDD and 1.669% VSS); failed only on the emptied pending rows of slack and ir; run again with them removed: SIGNOFF OPEN (29 pass, lvs wells open on its tool row)
      - +11.3 ps (sign-off, SS)
      - 0
      - +5.6 ps at FF (sign-off)

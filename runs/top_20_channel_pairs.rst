@@ -182,6 +182,11 @@ cell area                       5,926.7 um2              5,938.3 um2
 lvs wells                       2,032 (tool row)         2,032 (tool row)
 ==============================  =======================  ====================
 
+The second run (27 minutes, figures equal to the first's) ended
+``SIGNOFF OPEN gorai_dms (not signed off): 29 passed; open: lvs; not
+applicable: frozen, antenna, rebuilt, faults``; its record check
+compared the 20 figures that the first run had written and passed.
+
 The pin channel's VSS peak (14.7 mV in top run 19) is gone from the map;
 the worst VSS point is now the line buffers' SRAM 2 at the die's
 south-west (11.7 mV), the second worst of top run 19's map, and the

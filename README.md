@@ -170,8 +170,10 @@ checks: setup +11.3 ps at SS, hold +5.6 ps at SS and FF, port skew
 routing 0, DRC 0 markers, LVS shorts and opens 0, IR 1.511% (VDD) and
 1.669% (VSS, now at the line buffers' SRAM 2; the pin channel's peak is
 gone), power 156.57 mW. The run failed only on the pending rows of
-slack and ir, which had nothing left under them and were removed; a
-second whole run of the same build followed with the renewed list.
+slack and ir, which had nothing left under them and were removed. A
+second whole run of the same build with the renewed list ended SIGNOFF
+OPEN gorai_dms: 29 checks passed (record included), and lvs is open on
+its wells item alone.
 
 The following table gives the targets against the measured figures.
 
