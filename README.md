@@ -186,7 +186,7 @@ The following table gives the targets against the measured figures.
 | four-state run, control outputs known after reset | no X | pass | function run 2 |
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
-| tile utilization | 58% | 58.0% placed, 61.2% routed; 61.5% with buffered outputs (again 61.5% on the rebuilt tile, checks run 10) | checks run 1, tile run 5, checks runs 7 and 10 |
+| tile utilization | 58% | 58.0% placed, 61.2% routed; 61.5% with buffered outputs (again 61.5% on the rebuilt tile, checks runs 10 to 12) | checks run 1, tile run 5, checks runs 7, 10 and 12 |
 | top fenced-region utilization | 54% | final of top run 20 after its ECO and threshold swaps: hub 51.1%, stage-1 strip 54.7% (miss; 39 of the ECO's hold cells stand in it), collector comb 47.6% (checks run 12); final of top run 19 after its ECO and threshold swaps: hub 51.0%, stage-1 strip 53.6%, collector comb 47.4% (checks run 11); final of top run 19's route stage, no ECO cells: hub 50.9%, stage-1 strip 53.6% (strip filled to 18%), collector comb 47.3% (checks run 10); final of top run 17 after its ECO: hub 50.9%, stage-1 strip 66.3%, collector comb 46.9% (checks run 9); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks runs 12, 11, 10 and 9, top runs 4, 8 and 16, checks run 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
@@ -197,7 +197,7 @@ The following table gives the targets against the measured figures.
 | top setup and hold, routed (sign-off) | 0 | top run 20 after its ECO and threshold swaps: +11.3 ps at SS, hold +5.6 ps at SS and FF, met at every corner in both modes. Top run 19 after its ECO and threshold swaps: +1.8 ps at SS, met at every corner; hold -0.7 ps at FF on one endpoint (the input port cfg_addr[1]), met at SS and TT. Top run 19's route stage, no ECO: -13.7 ps at SS at the port scan_out[15], register paths met; hold -7.1 ps at FF (17 endpoints). Top run 17 after its ECO: +11.6 ps at SS, hold +4.4 ps at SS and +5.0 ps at FF, met at every corner. Top run 17's route stage, no ECO: +13.5 ps at SS, met at every corner; hold -9.5 ps at TT and -16.3 ps at FF (50 endpoints). top run 13 after the ECO: -16.5 ps at SS (2 endpoints, the input mos_valid into a clock gate enable), hold met at every corner (+2.0 ps at FF). Top run 12 after the ECO: -344.3 ps at SS (26 endpoints, tile 2's unbuffered outputs), -7.5 ps at scan_out[7]; hold met at SS, -3.8 ps at TT, -10.8 ps at FF (3 endpoints). Top run 11, no ECO: -128.9 ps, hold -39.8 ps at FF | top runs 20, 19 and 17, top runs 11 to 13 |
 | top router violations | 0 | top run 20: 0 after its ECO's 7 router passes (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts and opens); 36 after the route stage's 5 passes. Top run 19: 0 after its ECO's 10 router passes (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts); 130 after the route stage's 5 passes (124 in sign-off's count), 115 in the collector column, none by the weight banks; top run 17: 143 after the route stage's 5 passes (138 in sign-off's count); its ECO's router left 56 after 5 passes (49 in sign-off's count), 54 of them by the weight banks; top run 13: 25 after 5 passes, 20 after the ECO's 4 (top run 12: 20 and 99) | top runs 20, 19, 17 and 13 |
 | top clock insertion and skew, core_clk, SS | balanced against the tiles | top run 20 after its ECO and threshold swaps: 846.9 to 1,186.4 ps at the registers (checks run 12), port skew 39.8 ps in sign-off (limit 47.3), clock slew 34.5 ps at TT. Top run 19 after its ECO and threshold swaps: 855.2 to 1,209.9 ps at the registers (checks run 11), port skew 36.0 ps in sign-off (limit 47.3), clock slew 37.6 ps at TT. Top run 19's route stage, no ECO: 870.7 to 1,209.9 ps at the registers, port skew 83.9 ps at SS, 61.6 at TT, 50.0 at FF (checks run 10). Top run 17 after its ECO: 814.8 to 1,080.6 ps at the registers; port skew 32.2 ps at SS, 37.7 at TT, 38.4 at FF (limit 47.3); before its ECO 54.2, 53.7 and 51.1; top run 13: 821.0 to 1,126.6 ps at the registers (top run 12: 811.8 to 1,117.3 ps) (`make clock-report`); port skew in sign-off 64.8 ps at SS, 40.0 at TT, 32.7 at FF against 47.3 | checks run 12, top run 20, checks runs 11 and 10, top run 19, checks run 9, top run 17, checks run 7, top run 13 |
-| SLVT share | 35% at most | tile 0.1%, final top 17.0% of its own cells, 1.8% of all | checks run 7 |
+| SLVT share | 35% at most | tile 0.1%, final top 16.7% of its own cells, 1.8% of all (top run 20 after its ECO, checks run 12; 17.0% on top run 13, checks run 7) | checks runs 12 and 7 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 98% north, 91% south in the router's count, which halves M6 over the tiles; 35% of the tracks in nets crossing | top run 7 |
 | static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top run 20 after its ECO and threshold swaps: 1.511% (VDD, at the tile clock trunk), 1.669% (VSS, at the line buffers' SRAM 2), sums 1.64% and 1.79% (checks run 12). Top run 19 after its ECO and threshold swaps: 1.957% (VDD), 2.105% (VSS, fails), at the weight banks' pin channel. Top run 19's route stage: 1.970% (VDD), 2.124% (VSS, fails), at the weight banks' pin channel by their gap; sums 2.10% and 2.25% (checks run 10). Top run 17 after its ECO: 1.703% (VDD), 1.711% (VSS), sums 1.83% and 1.84% (checks run 9); tile 0.0996% (VDD) and 0.106% (VSS), 0.125% and 0.125% with buffered outputs (tile run 6); top 1.682% (VDD) and 1.756% (VSS) with the hub-edge pair (top run 12: 1.993% and 2.140%); sums by `check-targets` 1.81% and 1.88% | top run 20, checks run 12, top run 19, checks run 10, top run 17, checks run 9, tile runs 5 and 6, top run 13, checks run 7 |
@@ -242,9 +242,9 @@ illegal macro or an unconnected supply), `signoff run --early` on the
 placed tile and on the synthesized top, the floorplan and scan-target
 check, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels and the four-state run. A trial of `.ci/run` on a clean clone with
-an empty HOME passed in 1,248 s on commit bbfdc31, beside the tile's
-flow on the same machine (earlier: 945 s on f5c2293, 1,637 s on
-956884d).
+an empty HOME and a bare environment passed in 1,543 s on commit fbde5cc
+(earlier: 1,248 s on bbfdc31 beside the tile's flow, 945 s on f5c2293,
+1,637 s on 956884d).
 
 `make signoff` has been run once from a clean checkout (top run 13): a
 clone of commit 6c55f34 with an empty build folder built the tile to its
