@@ -78,8 +78,9 @@ sign-off command names them.
        the tile's scan enables follow chain data in shift mode.
      - medium
      - ``scan_en`` is a buffered net into the tile.
-     - Scan shift simulation through every chain of the top (not built
-       yet).
+     - Scan shift simulation through every chain of the top
+       (``make check-scan-shift``): passed on all 21 chains of top run 20
+       after its ECO (checks run 12).
    * - 8
      - Two mirrored SRAM pair columns do not fit a 75 um hub, nor one
        column in a 231 um die.

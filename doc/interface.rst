@@ -105,11 +105,14 @@ address          name         type  reset        fields
 
 ``STATUS`` bits are sticky. Writing 1 to a bit clears it. When an event
 and a clear of the same bit fall in one cycle, the event wins and the bit
-stays set.
+stays set. A bit is set two ``core_clk`` cycles after the front end takes
+the beat that raises it from its input queue. A beat leaves the queue at
+the latest before the second beat after it is transferred.
 
 A weight address is ``0x8000 + 1024 bank + 4 word + quarter``. The
 staging register and the commit rule are given in the specification,
-section 4. The staging register is cleared by a core reset.
+section 4. The staging register is cleared by a core reset and kept by a
+cfg reset.
 
 4 Register-port timing
 ======================
@@ -120,9 +123,11 @@ synchronizer, and address, data and write enable are captured on
 ``core_clk`` as qualified data while the request is held. The acknowledge
 returns through a two-flop synchronizer, and ``cfg_ack`` and ``cfg_rdata``
 come from ``cfg_clk`` registers. ``cfg_rdata`` holds until the next
-read completes, so after a write it keeps the data of the last read. With both clocks running and no reset,
+read completes, so after a write it keeps the data of the last read. A
+cfg reset can change ``cfg_rdata``. With both clocks running and no reset,
 ``cfg_ack`` rises at most 6 ``cfg_clk`` cycles after ``cfg_req`` is
-sampled high for a settings access, and at most 8 for a weight access.
+sampled high for every access outside the weight page, and at most 8 for
+a weight access.
 ``cfg_ack`` falls at most 4 ``cfg_clk`` cycles after ``cfg_req`` is
 sampled low.
 
@@ -162,8 +167,9 @@ one register, memory or handshake.
 =========================================  ================================================
 case                                       outcome
 =========================================  ================================================
-weight access against the sequencer        the access takes one empty slot; slots after
-                                           it read the new word
+weight access against the sequencer        a read or a quarter-3 write takes one empty
+                                           slot, a write to quarters 0 to 2 takes none;
+                                           slots after a commit read the new word
 settings write during a frame              no effect on frames that have started; the next
                                            ``mos_sof`` takes the new value
 settings write in the cycle of a           the write counts for the new frame only if it

@@ -43,7 +43,8 @@ its mosaic phase is the same number.
 A mosaic beat carries columns 4j to 4j+3 of one row, the lowest column in
 ``mos_data[11:0]``. ``mos_sof`` marks the first beat of a frame (row 0,
 column 0) and ``mos_eol`` the last beat of a line. A transfer takes place in
-a cycle where ``mos_valid`` and ``mos_ready`` are both high.
+a cycle where ``mos_valid`` and ``mos_ready`` are both high. The source holds
+``mos_valid`` and its beat until the beat is taken.
 
 2.2 Front end
 -------------
@@ -74,7 +75,8 @@ Line faults are repaired as follows, and each sets a sticky bit in
 A line counts as received once it holds W samples. If the beat that
 completes it carries no ``mos_eol``, the beats up to and including the next
 ``mos_eol`` are dropped as ``LONG_LINE``, also after line H-1. A
-``mos_sof`` during that tail starts the new frame and sets no bit. A beat
+``mos_sof`` during the tail of line H-1 starts the new frame and sets no
+bit. During the tail of an earlier line it is an early ``mos_sof``. A beat
 with both ``mos_sof`` and ``mos_eol`` is a short line of four samples.
 When an early ``mos_sof`` cuts a line short, that line is padded with its
 own last sample and only ``EARLY_SOF`` is set. The fill value of missing
@@ -219,7 +221,8 @@ one. Slots may be separated by empty slots (``ctl_valid`` low), which
 change no state in a tile. The sequencer issues empty slots when the next
 group's window is not ready, when the collector has no room for the
 results that the period completes, and for one cycle when the register
-port reads or writes a weight bank. With input ahead of processing and
+port reads a weight bank or writes quarter 3 of a bank word. A write to
+quarters 0 to 2 takes no slot. With input ahead of processing and
 ``band_ready`` high, no empty slot is issued inside a frame, at phase or
 row changes included.
 
@@ -249,8 +252,9 @@ that it receives into a free buffer. Row r is processed once the rows up to
 min(H-1, max(r+2, 3)) are stored. A buffer is released once the window
 builder has read the last window of the last row that reads it, counting
 reflected rows: row k is last read by row min(k+2, H-1), except row H-4,
-which is last read by row H-1. ``mos_ready`` is low while no buffer is
-free.
+which is last read by row H-1. The front end queues up to two beats, so
+``mos_ready`` can take the first two beats of a line for which no buffer
+is free. It is then low until a buffer is free.
 
 Six buffers cannot follow the input at the pixel rate at a frame's edges.
 With Tp = 4W cycles (one row processed) and Tin the time to receive one
@@ -260,9 +264,12 @@ line (W/4 cycles at one beat a cycle), the longest ``mos_ready`` stall is:
   3 Tp - 2 Tin + 128 cycles,
 * at the top of a frame whose ``mos_sof`` follows the previous frame's last
   line within two row times: at most 5 Tp - 2 Tin + 128 cycles, with Tp
-  of the larger of the two frames.
+  of the larger of the two frames and Tin of the narrower.
 
-The receiver must buffer at least one line.
+The receiver must buffer at least one line. With a sensor that delivers
+one sample every four cycles, one line is enough for frames of 32 rows or
+more with 5% line blanking or with two lines of frame blanking. Shorter
+frames sent back to back need more.
 
 3.4 Tile interface timing
 -------------------------
@@ -335,11 +342,13 @@ figures that rest on it are estimates.
 Weights are written through the register port. Writes to quarters 0 to 2
 of a bank word fill a 128-bit staging register (quarter q is bits 32q+31
 to 32q). A write to quarter 3 commits the staging register, with quarter 3
-taken from that write, to the addressed word. A read returns quarter q of
-the addressed word, read from the bank. A weight access takes one empty
-slot from the sequencer and waits for it, at most 40 core cycles. A write
-to the bank pair in use changes the results of the frame in flight: slots
-that read the word after the write see the new value.
+taken from that write, to the addressed word. A commit leaves the staging
+register unchanged. A read returns quarter q of the addressed word, read
+from the bank. A read or a quarter-3 write takes one empty slot from the
+sequencer and waits for it, at most 40 core cycles. A write to quarters 0
+to 2 takes none. A write to the bank pair in use changes the results of
+the frame in flight: slots that read the word after the write see the new
+value.
 
 5 Clocks, resets and modes
 ==========================
@@ -385,6 +394,7 @@ behind the cfg half's synchronized reset, resynchronized into
 first.
 
 Both resets have a minimum length of 40 ns (four ``cfg_clk`` cycles).
+Both resets are applied at power-up.
 
 6 Register port
 ===============
@@ -395,8 +405,8 @@ The register port is a four-phase request/acknowledge handshake on
 ``cfg_ack`` when the access is done (with ``cfg_rdata`` valid for a read),
 the master lowers ``cfg_req``, and the block lowers ``cfg_ack``. The master
 holds the request stable until it sees ``cfg_ack`` and starts the next one
-only after ``cfg_ack`` has fallen. ``cfg_rdata`` holds until ``cfg_req``
-falls. ``doc/interface.rst`` gives the registers, latencies and the order
+only after ``cfg_ack`` has fallen. ``doc/interface.rst`` gives the
+registers, latencies, the holding of ``cfg_rdata`` and the order
 of requests that meet on one resource.
 
 7 Power grid
