@@ -87,14 +87,20 @@ sign-off command names them.
      - high
      - Two pair columns of about 44.5 um, a hub of about 90 um and a die
        of about 300 x 230 um.
-     - CI floorplan check of macro legality and orientation on the placed
-       top.
+     - ``make ci-top-floorplan`` in CI on the top's floorplan, and
+       ``make check-top-floorplan`` in ``make signoff`` on the final
+       top: macro legality (fixed, inside the die, on the grid, no
+       overlap) and the orientation of the 8 tiles and 10 SRAMs
+       (``scripts/check_floorplan_top.tcl``).
    * - 9
      - Measured over all free area, the top's logic sits near 13% and
        cannot reach 54%.
      - high
      - Fenced regions sized at 54% with placement blockages on the rest.
-     - CI floorplan check of the fenced regions' utilization.
+     - ``make ci-top-floorplan`` in CI (the fences' fill by their
+       members at the floorplan, 42% +- 6) and ``make check-top-floorplan``
+       in ``make signoff`` (placed cells in fences and strips, 54% +- 6);
+       ``make check-targets`` holds each fence to 54%.
    * - 10
      - With the pass-through on one row, the busiest M6 cut over the tiles
        runs at about 87% with a strong M8 grid.

@@ -18,9 +18,10 @@ CHECK_TOP_SIGNOFF  ?= build/signoff/gorai_dms
 
 # The corner targets stay off .PHONY, since make applies no pattern rule
 # to a phony target.
-.PHONY: checks check-scan-shift check-flat-timing check-targets check-tile-wells check-tile-wells-fails
+.PHONY: checks check-scan-shift check-flat-timing check-targets check-tile-wells check-tile-wells-fails \
+        check-top-floorplan
 
-checks: check-scan-shift check-flat-timing check-targets check-tile-wells
+checks: check-scan-shift check-flat-timing check-targets check-tile-wells check-top-floorplan
 
 # ======================================================================
 # Scan shift
@@ -93,6 +94,17 @@ check-targets:
 	grep -v '^\[INFO' $(CHECKS_DIR)/targets/gorai_dms.log; \
 	python3 scripts/targets_ir.py --tile $(CHECK_TILE_SIGNOFF) --top $(CHECK_TOP_SIGNOFF) || failed=1; \
 	exit $$failed
+
+# ======================================================================
+# Floorplan of the final top
+# ======================================================================
+
+# Macro legality and orientation, pin sides, keep-outs, fences, routing
+# layers and chains of the routed top
+check-top-floorplan:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	set -o pipefail; $(TOP_ENV) TOP_CHECK_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_floorplan_top.tcl \
+	    < /dev/null 2>&1 | tee $(CHECKS_DIR)/floorplan/gorai_dms.log | grep -E '^(PASS|FAIL|SKIP|     |FLOORPLAN|\[ERROR)'
 
 # ======================================================================
 # Tile n-wells

@@ -1,10 +1,15 @@
 # ----------------------------------------------------------------------
-# check_floorplan_top.tcl    Floorplan and scan targets of the placed top
+# check_floorplan_top.tcl    Floorplan and scan targets of the top
 # ----------------------------------------------------------------------
 # Usage: TOP_CHECK_DB=PLACED.odb openroad -exit scripts/check_floorplan_top.tcl
+#        TOP_CHECK_DB=2_floorplan.odb TOP_CHECK_STAGE=floorplan openroad -exit ...
 
 set target_utilization 54.0
 set utilization_margin 6.0
+# The synthesized cells alone fill the fences at the floorplan. Repair,
+# the clock tree and hold cells then add about 12 points of the fences
+# and strips, so the floorplan aims 12 points under the placed target.
+set floorplan_fill     42.0
 set sram_halo          2.0
 set pin_channel        7.0
 set tile_keepout       0.5
@@ -17,6 +22,18 @@ proc verdict {name ok detail} {
     global failures
     if {!$ok} { incr failures }
     puts [format "%-4s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+}
+
+# Before placement the standard cells have no position, so the checks
+# that read one are not run and say so.
+set stage [expr {[info exists ::env(TOP_CHECK_STAGE)] ? $::env(TOP_CHECK_STAGE) : "placed"}]
+if {$stage ni {floorplan placed}} {
+    puts "FAIL stage          unknown TOP_CHECK_STAGE $stage"
+    exit 1
+}
+set placed [expr {$stage eq "placed"}]
+proc not_run {name} {
+    puts [format "%-4s %-14s %s" SKIP $name "not run at the floorplan stage: standard cells are not placed"]
 }
 
 proc microns {box} {
@@ -100,7 +117,7 @@ set cell_area 0.0
 set channel_cells 0
 set outside {}
 set astray {}
-foreach inst $cells {
+foreach inst [expr {$placed ? $cells : {}}] {
     set box [microns [$inst getBBox]]
     lassign $box x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
@@ -126,15 +143,47 @@ foreach inst $cells {
         if {!$ok} { lappend astray [$inst getName] }
     }
 }
-set utilization [expr {$open_area > 0 ? 100 * $cell_area / $open_area : 0}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-    [format "%.1f%% of %.0f um2 of fences and strips (cells %.0f um2), target %.0f%% +- %.0f; %d cells in the pin channels" \
-        $utilization $open_area $cell_area $target_utilization $utilization_margin $channel_cells]
-puts "     fences: [join [lmap fence [fence_utilization] {format {%s %.1f%%} [lindex $fence 0] [lindex $fence 1]}] {, }]"
-verdict placed_inside [expr {[llength $outside] == 0}] \
-    "[llength $outside] cells outside fences and strips [lrange $outside 0 4]"
-verdict fence_members [expr {[llength $astray] == 0}] \
-    "[llength $astray] fence members outside their fence [lrange $astray 0 4]"
+if {$placed} {
+    set utilization [expr {$open_area > 0 ? 100 * $cell_area / $open_area : 0}]
+    verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+        [format "%.1f%% of %.0f um2 of fences and strips (cells %.0f um2), target %.0f%% +- %.0f; %d cells in the pin channels" \
+            $utilization $open_area $cell_area $target_utilization $utilization_margin $channel_cells]
+    puts "     fences: [join [lmap fence [fence_utilization] {format {%s %.1f%%} [lindex $fence 0] [lindex $fence 1]}] {, }]"
+    verdict placed_inside [expr {[llength $outside] == 0}] \
+        "[llength $outside] cells outside fences and strips [lrange $outside 0 4]"
+    verdict fence_members [expr {[llength $astray] == 0}] \
+        "[llength $astray] fence members outside their fence [lrange $astray 0 4]"
+} else {
+    # Before placement each fence is measured by its members, the cells
+    # that synthesis gave it.
+    set member_area 0.0
+    set fence_area 0.0
+    set fills {}
+    foreach region [$block getRegions] {
+        set area 0.0
+        foreach rect [$region getBoundaries] {
+            lassign [microns $rect] x0 y0 x1 y1
+            set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+        }
+        set members 0.0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                set master [$inst getMaster]
+                set members [expr {$members + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+            }
+        }
+        lappend fills [format "%s %.1f%%" [$region getName] [expr {100 * $members / $area}]]
+        set member_area [expr {$member_area + $members}]
+        set fence_area  [expr {$fence_area + $area}]
+    }
+    set utilization [expr {$fence_area > 0 ? 100 * $member_area / $fence_area : 0}]
+    verdict fence_fill [expr {abs($utilization - $floorplan_fill) <= $utilization_margin}] \
+        [format "members fill %.1f%% of %.0f um2 of fences (%s), target %.0f%% +- %.0f" \
+            $utilization $fence_area [join $fills {, }] $floorplan_fill $utilization_margin]
+    not_run utilization
+    not_run placed_inside
+    not_run fence_members
+}
 
 # ======================================================================
 # Keep-outs
@@ -143,7 +192,7 @@ verdict fence_members [expr {[llength $astray] == 0}] \
 # A cell may stand beside an SRAM only in the pin channel, which faces
 # the pin edge of the SRAM.
 set intruders {}
-foreach sram $srams {
+foreach sram [expr {$placed ? $srams : {}}] {
     set box [microns [$sram getBBox]]
     lassign $box x0 y0 x1 y1
     set pins_west [expr {[$sram getOrient] eq "R0"}]
@@ -156,7 +205,7 @@ foreach sram $srams {
         if {!$in_channel} { lappend intruders "[$inst getName] by [$sram getName]" }
     }
 }
-foreach tile $tiles {
+foreach tile [expr {$placed ? $tiles : {}}] {
     set box [microns [$tile getBBox]]
     foreach inst $cells {
         if {[gap $box [microns [$inst getBBox]]] < $tile_keepout - 1e-6} {
@@ -170,12 +219,18 @@ foreach blockage [$block getBlockages] {
     set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
 }
 verdict keepouts [expr {[llength $intruders] == 0 && $blocked > 0}] \
-    [format "%d cells in a halo %s, %.0f um2 under placement blockages" \
-        [llength $intruders] [lrange $intruders 0 2] $blocked]
+    [format "%d cells in a halo %s, %.0f um2 under placement blockages%s" \
+        [llength $intruders] [lrange $intruders 0 2] $blocked [expr {$placed ? "" : " (halos of placed cells not run)"}]]
 
 # ======================================================================
 # Macros
 # ======================================================================
+
+# Legality: fixed, inside the core, on the manufacturing grid, apart
+source flow/common/ci_check.tcl
+ci_check_macros
+verdict macros [expr {$::ci_faults == 0}] \
+    "[expr {[llength $tiles] + [llength $srams]}] macros, $::ci_faults faults"
 
 set wrong {}
 foreach sram $srams {
@@ -317,6 +372,12 @@ proc next_link {net chain depth} {
         }
     }
     return {}
+}
+
+if {!$placed} {
+    not_run chains
+    puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
+    exit [expr {$failures ? 1 : 0}]
 }
 
 set chained {}

@@ -28,13 +28,14 @@ proc ci_check_constraints {mode} {
 # Macros
 # ======================================================================
 
-# A macro must be placed and fixed, lie inside the core on the
+# A macro must be placed and fixed, lie inside the die on the
 # manufacturing grid, stand in an upright or mirrored orientation and
-# overlap no other macro.
+# overlap no other macro. The die and not the core bounds it, because the
+# top's south row stands on the die's edge, below the first cell row.
 proc ci_check_macros {} {
     set block [ord::get_db_block]
     set grid  [[[ord::get_db] getTech] getManufacturingGrid]
-    set core  [$block getCoreArea]
+    set die   [$block getDieArea]
     set boxes {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -43,9 +44,9 @@ proc ci_check_macros {} {
             ci_fault macros "$name is [$inst getPlacementStatus], not fixed"
         }
         set box [$inst getBBox]
-        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-            ci_fault macros "$name lies outside the core"
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            ci_fault macros "$name lies outside the die"
         }
         lassign [$inst getOrigin] x y
         if {$x % $grid || $y % $grid} {
