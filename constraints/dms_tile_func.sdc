@@ -20,8 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ======================================================================
 
-# Scan shift is off in functional operation, which also opens the clock
-# gates' test enables.
+# Scan shift is off in functional operation. Holding scan_en low selects
+# the data input of every scan flip-flop and holds the clock gates' test
+# enables low, which leaves each gate to its functional enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # ======================================================================

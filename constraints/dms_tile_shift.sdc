@@ -20,9 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ======================================================================
 
-# Shift holds scan_en high, so every flop loads its scan input and every
-# clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its net is timed into the SE pin of every
+# scan flip-flop and the test enable of every clock gate. Both of its
+# values then stand, and the shift paths through the scan inputs are timed
+# with the functional ones.
 
 # ======================================================================
 # Variation

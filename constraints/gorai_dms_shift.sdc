@@ -24,9 +24,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ======================================================================
 
-# Holding scan_en high selects the scan input of every scan flip-flop
-# and opens every clock gate, which is the shift configuration.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its net is timed into the SE pin of every
+# scan flip-flop, the test enable of every clock gate and the tiles' scan_en
+# pins. Both of its values then stand, and the shift paths through the scan
+# inputs are timed with the functional ones.
 
 # ======================================================================
 # Drivers, loads and derates

@@ -362,8 +362,12 @@ The following table gives the clocks in each mode.
 mode      core_clk     cfg_clk                   held by case analysis
 ========  ===========  ========================  =========================
 func      946.9 ps     10 ns, asynchronous       ``scan_en`` = 0
-shift     10 ns        10 ns                     ``scan_en`` = 1
+shift     10 ns        10 ns                     none
 ========  ===========  ========================  =========================
+
+In shift mode ``scan_en`` is an input with 40% of the shift period, timed
+into the SE pin of every scan flip-flop and the test enable of every
+clock gate, in the tiles too.
 
 The only clock-domain crossing is the register port bridge. Every
 flip-flop is a scan flip-flop except the first stage of each synchronizer.

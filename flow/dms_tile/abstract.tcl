@@ -41,6 +41,11 @@ if {[string match 6_* $source]} {
 set ::timing_model_view 1
 read_constraints $::env(TILE_FUNC_SDC)
 
+# One view serves both modes, so scan_en is freed and its setup and hold
+# checks go into the view. The top's functional mode holds the pin at 0
+# and its shift mode leaves it free.
+unset_case_analysis [get_ports scan_en]
+
 write_timing_model -library_name dms_tile_$corner -cell_name dms_tile $view_dir/dms_tile_$corner.lib
 
 # ======================================================================
