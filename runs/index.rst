@@ -94,6 +94,16 @@ area without taps. Records are in the files named.
      - 0
      - 5,207 um2
      - tile_06_output_buffers.rst
+   * - tile 7
+     - 2fc4330
+     - tile run 6 with scan_en free in shift mode and its arcs in the views (commit 79fcacd); empty-folder build to views, sign-off: PASS, 26 passed; scan_en hold +18.1 ps at FF, setup +4,428 ps at SS in shift
+     - +7.8 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0
+     - 5,207 um2
+     - tile_07_scan_enable.rst
    * - top 1
      - first top synthesis
      - global route
