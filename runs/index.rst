@@ -364,6 +364,16 @@ area without taps. Records are in the files named.
      - 0 router violations, 0 DRC markers
      - 5,938.3 um2 (sign-off)
      - top_20_channel_pairs.rst
+   * - top 21
+     - 2fc4330
+     - top run 20's flow from an empty build folder on tile run 7, scan_en free in shift mode (commit 79fcacd); tree stage: 8 SE pins under hold from scan_en at FF (-13.6 ps, estimates), left to the ECO, which now lists them; route stage started, no ECO or sign-off yet
+     - +9.6 ps (global route)
+     - 0 (global route)
+     - -0.8 ps at FF (global route)
+     - router count 1,310
+     - not routed yet
+     - 5,923 um2 (global route)
+     - top_21_scan_enable.rst
    * - checks 7
      - 2fc4330
      - own checks on top run 13: scan shift, four-state run, tile wells, IR sums pass; flat timing, clock report; tile utilization, hub and west-strip fences miss

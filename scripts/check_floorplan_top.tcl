@@ -6,9 +6,10 @@
 
 set target_utilization 54.0
 set utilization_margin 6.0
-# The synthesized cells alone fill the fences at the floorplan. Repair,
-# the clock tree and hold cells then add about 12 points of the fences
-# and strips, so the floorplan aims 12 points under the placed target.
+# The synthesized cells alone fill the fences at the floorplan, and
+# repair, the clock tree and hold cells come later. In top run 21 the
+# members filled 42.3% of the fences at the floorplan, and the fences
+# held 47.4 to 54.2% at global route, so the floorplan aims at 42%.
 set floorplan_fill     42.0
 set sram_halo          2.0
 set pin_channel        7.0

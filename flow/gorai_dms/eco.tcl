@@ -302,6 +302,27 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint
     dict set listed $name 1
     lappend misses [list $name [get_property $path slack] $from_port [$end is_top_level_port] $margin]
 }
+
+# scan_en is free in the shift mode and reaches every SE pin, clock-gate
+# test enable and tile scan_en pin, so its hold misses are listed with the
+# pin freed, as in the shift SDC. Its setup at the functional period is
+# no path of either mode. After the tree stage of top run 21, 31
+# endpoints stood under the port margin at FF (worst -13.6 ps, SE pins of
+# the line buffers' read registers).
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set scan_enable_misses 0
+foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 5000 \
+                  -endpoint_path_count 1 -slack_max $port_hold_margin] {
+    set end [get_property $path endpoint]
+    if {$end eq "NULL" || [get_property $path slack] >= $port_hold_margin} continue
+    set name [get_full_name $end]
+    if {[dict exists $listed $name]} continue
+    dict set listed $name 1
+    lappend misses [list $name [get_property $path slack] 1 0 $port_hold_margin]
+    incr scan_enable_misses
+}
+puts "FIGURE eco_scan_enable_hold_misses $scan_enable_misses"
 set hold_kept 0
 foreach miss $misses {
     lassign $miss name slack from_port to_port margin

@@ -1,0 +1,71 @@
+.. ======================================================================
+.. top_21_scan_enable.rst    Top run 21, scan_en timed in shift mode
+.. ======================================================================
+
+============================================
+Top run 21: scan_en timed in shift mode
+============================================
+
+Top run 21 is top run 20's flow built from an empty build folder (the
+machine had been replaced) on tile run 7, whose views carry the setup and
+hold arcs of ``scan_en``. The top's shift SDC leaves ``scan_en`` free
+(commit 79fcacd), so that sign-off times it into the SE pin of every scan
+flip-flop, the test enable of every clock gate and the tiles' ``scan_en``
+pins at the shift clock, with its 40% input budget. The stages up to the
+route stage are unchanged: they read only the functional SDC, where
+``scan_en`` stays at 0, and the tile's new arcs start at that pin. The
+ECO (``eco.tcl``) now also lists the hold misses from ``scan_en`` with the
+pin freed, at the margin of paths from an input port (20 ps).
+
+Stages to global route
+======================
+
+Each stage ran on 8 threads, beside the tile's sign-off: floorplan
+3 min, placement 16, tree stage 16, global route 20.
+
+==============================  ===============  ===============
+stage                           top run 20       top run 21
+==============================  ===============  ===============
+placement, setup SS             +83.1 ps         +83.1 ps
+tree stage, after repair, SS    not read         -58.0 ps
+tree stage, hold SS / FF        not read         +6.5 / +1.2 ps
+global route, setup SS          +9.6 ps          +9.6 ps
+global route, hold SS / FF      +7.0 / +2.5 ps   +6.6 / -0.8 ps
+global route overflow           1,241            1,310
+hold cells at global route      not read         197
+cell area at global route       5,925 um2        5,923 um2
+==============================  ===============  ===============
+
+Top run 20 took its tile and synthesis from top run 19's build, and this
+run built both again. Setup agrees at placement and at global route;
+hold at FF and the overflow differ, for a cause that was not read.
+
+scan_en in shift mode, before the ECO
+=====================================
+
+``scripts/scan_enable_report.tcl`` on the tree stage's database
+(``4_cts.odb``, placement estimates, shift SDC) lists every endpoint that
+``scan_en`` reaches (``build/checks/scan_enable/gorai_dms_cts.log``):
+
+==================  =========  ====================  ====================
+endpoints           count      hold SS / FF          setup SS
+==================  =========  ====================  ====================
+SE pins             5,729      -15.6 / -13.6 ps      +3,046.7 ps
+                    (hold)     (2 / 8 negative,
+                               31 under 20 ps at FF)
+test enables        65         +344.5 / +173.6 ps    +3,029.3 ps
+tile scan_en pins   8          +698.7 / +391.8 ps    +3,103.1 ps
+==================  =========  ====================  ====================
+
+The worst SE pins belong to the line buffers' read registers
+(``u_linebuf/g_buffer[1].read_word``), on a gated branch clocked late.
+The tree stage and global route repair hold in the functional mode,
+where ``scan_en`` is constant, so these endpoints are left to the ECO.
+The hold count (5,729) is below the setup count (5,815) because the
+``cfg_clk`` registers are reached across clocks, where hold is not
+checked.
+
+Route stage
+===========
+
+Not yet read.

@@ -42,17 +42,29 @@ the sign-off's rtl check can pair the front end's registers (top run 8).
 
 ## Status
 
-The design is not signed off. The tile is routed to GDS and signed off:
-its whole run ends SIGNOFF PASS dms_tile (tile run 5, section 6, and
-tile run 6 with buffered outputs). The top (top run 20 after its ECO
-and threshold swaps, `runs/top_20_channel_pairs.rst`) passes every
-check of its whole run except one item, lvs `wells`, which the command
-cannot judge on a top with hardened blocks (see Tools) and which stays
-open on a 'tool:' row: its verdict is SIGNOFF OPEN, not PASS. Three of
-the project's own targets are missed on the same build (checks run 12):
-tile utilization 61.5% against 58%, the top's west stage-1 strip 54.7%
-against 54%, and flat setup -10.0 ps at SS on the input port
-`mos_valid` (the top on its views +11.8 ps).
+The design is not signed off. Since commit 79fcacd the shift mode
+leaves `scan_en` free at both levels, so that its 40% input budget
+applies at the shift clock and every SE pin, clock-gate test enable and
+tile `scan_en` pin is timed; the functional mode still holds it at 0.
+The tile is routed to GDS and signed off with that change: its whole run
+ends SIGNOFF PASS dms_tile (tile run 7, `runs/tile_07_scan_enable.rst`;
+`scan_en` hold +18.1 ps at FF, setup +4.43 ns at SS in shift). The top
+with that change (top run 21, `runs/top_21_scan_enable.rst`) is built
+through its route stage and has no ECO or sign-off yet. On its tree
+stage 8 SE pins of the line buffers' read registers missed hold from
+`scan_en` at FF (worst -13.6 ps, placement estimates), which the ECO now
+lists with the other hold misses; the tiles' `scan_en` pins and the clock
+gates' test enables have over 170 ps.
+
+The last top to reach sign-off is top run 20 after its ECO and threshold
+swaps (`runs/top_20_channel_pairs.rst`), with `scan_en` held at 1 in
+shift mode. It passed every check of its whole run except one item, lvs
+`wells`, which the command cannot judge on a top with hardened blocks
+(see Tools) and which stays open on a 'tool:' row: its verdict was
+SIGNOFF OPEN, not PASS. Three of the project's own targets were missed
+on the same build (checks run 12): tile utilization 61.5% against 58%,
+the top's west stage-1 strip 54.7% against 54%, and flat setup -10.0 ps
+at SS on the input port `mos_valid` (the top on its views +11.8 ps).
 
 Top run 13 is the first `make signoff` from a clean checkout: a clone
 of commit 6c55f34 with an empty build folder, built in two sittings on
@@ -190,7 +202,9 @@ The following table gives the targets against the measured figures.
 | top fenced-region utilization | 54% | final of top run 20 after its ECO and threshold swaps: hub 51.1%, stage-1 strip 54.7% (miss; 39 of the ECO's hold cells stand in it), collector comb 47.6% (checks run 12); final of top run 19 after its ECO and threshold swaps: hub 51.0%, stage-1 strip 53.6%, collector comb 47.4% (checks run 11); final of top run 19's route stage, no ECO cells: hub 50.9%, stage-1 strip 53.6% (strip filled to 18%), collector comb 47.3% (checks run 10); final of top run 17 after its ECO: hub 50.9%, stage-1 strip 66.3%, collector comb 46.9% (checks run 9); floorplan: hub 53.7%, stage-1 strip 52.1%, collector comb 52.5%; final of top run 13: 62.5%, 83.1%, 52.3% (checks run 7). Top run 8 floorplan: hub 53.8%, strip 38.7%, comb 42.1%; top run 16 floorplan, with the hub over the west column's whole width: hub 44.5%, strip 24.2%, comb 38.6% (all three are kept below the target at the floorplan on purpose, so that the final top stays near it) | checks runs 12, 11, 10 and 9, top runs 4, 8 and 16, checks run 7 |
 | top outline | about 1.3:1 | 369.8 x 286.7 um, 1.29:1; 384.9 x 286.7 um, 1.34:1 with the wider collector column | top runs 2 and 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources. With buffered outputs: PASS, 26 checks, setup +7.8 ps, hold +6.5 ps | tile run 5, top run 8, tile run 6 |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +8.5 ps at SS, hold +7.2 ps at FF; again PASS with the new IR sources. With buffered outputs: PASS, 26 checks, setup +7.8 ps, hold +6.5 ps; again PASS with `scan_en` timed in shift mode, the same figures | tile run 5, top run 8, tile runs 6 and 7 |
+| `scan_en` in shift mode, at the shift clock | setup and hold met at both levels | tile: hold +18.1 ps at FF (SE pins; test enables +161.2 ps), setup +4,428 ps at SS (tile run 7, sign-off SPEF). Top: not yet signed off; on top run 21's tree stage, placement estimates: hold -13.6 ps at FF on 8 SE pins (31 under 20 ps), tile pins +391.8 ps, test enables +173.6 ps, setup +3,029 ps at SS | tile run 7, top run 21 |
+| top floorplan check (`scripts/check_floorplan_top.tcl`) | every item passes | floorplan stage: pass (CI trial on 79fcacd, top run 21's floorplan). Top run 21 at global route: every item passes but utilization over fences and strips, 47.7% against 54% +- 6 (hub 50.9%, stage-1 strip 54.2%, collector 47.4%); not yet run on a final top | top run 21 |
 | top setup, placed, SS | about -47 ps or better | +58.3 ps, TNS 0 | top run 5 |
 | top setup and hold after the clock tree | 0 | -206.8 ps at SS, hold +3.7 ps at FF; the registers' clock 1,011 to 1,109 ps at SS on a trial tree (top run 8's: 1,019 to 1,501) | top run 9 |
 | top setup and hold at global route | 0 | top run 20: +9.6 ps at SS, hold +7.0 ps at SS and +2.5 ps at FF. top run 19: -12.7 ps at SS (output ports scan_out[15] and [14]), hold +11.5 ps at SS and +4.9 ps at FF; top run 12: -23.3 ps at SS, hold -6.2 ps at SS and -6.0 ps at FF after repair (top run 11: -28.7 ps, -25.9 ps at FF); top run 13: -14.0 ps, hold -0.9 ps at SS and -27.3 ps at FF | top runs 19, 12 and 13 |
@@ -237,14 +251,22 @@ reported n-well is one of the tiles' own. The item stays open in
     make pictures                # routed layouts and IR maps into doc/images
 
 `make ci` runs the model tests, the tile through global placement (which
-fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), `signoff run --early` on the
-placed tile and on the synthesized top, the floorplan and scan-target
-check, `signoff run --only lock,design,bench,coverage,mutants` at both
-levels and the four-state run. A trial of `.ci/run` on a clean clone with
-an empty HOME and a bare environment passed in 1,543 s on commit fbde5cc
-(earlier: 1,248 s on bbfdc31 beside the tile's flow, 945 s on f5c2293,
-1,637 s on 956884d).
+fails on an unconstrained endpoint, a constraint that matches nothing or
+an unconnected supply), `signoff run --early` on the placed tile and on
+the synthesized top, the tile's floorplan and scan-target check, the
+top's floorplan (`make ci-top-floorplan`: built on the placed tile's views,
+it fails on an illegal or misoriented macro, an unconnected supply, a pin
+off its edge, a missing keep-out or fence, a fence fill outside 42% +- 6 or
+a signal above M7), `signoff run --only lock,design,bench,coverage,mutants`
+at both levels and the four-state run, three targets side by side. The
+top's chains and placed fill are judged on the final top by `make
+check-top-floorplan` in `make signoff`. `make ci-top-floorplan-fails`
+edits the floorplan three ways (SRAMs turned to R180, tile 5 moved onto
+tile 4, the mosaic pins on the north edge), and the check failed on each
+with the item named in its case (`tests/cases/top_floorplan/`). A trial
+of `.ci/run` on a clean clone of commit 79fcacd with an empty HOME and a
+bare environment passed in 1,485 s, beside the tile's detailed router
+(earlier: 1,543 s on fbde5cc).
 
 `make signoff` has been run once from a clean checkout (top run 13): a
 clone of commit 6c55f34 with an empty build folder built the tile to its
@@ -260,7 +282,8 @@ build/signoff and the own checks still run, and `make signoff` fails at
 the end. Earlier tops were built stage by stage (top runs 7 to 11) or by
 one make from the floorplan (top run 12). The own checks
 (`flow/checks.mk`: `check-scan-shift`, `check-flat-timing`,
-`check-targets`, `check-tile-wells`; `make xprop`; `make clock-report`)
+`check-targets`, `check-tile-wells`, and since commit fa53cf1
+`check-top-floorplan`; `make xprop`; `make clock-report`)
 were run on the final databases of top runs 9 to 13 (`runs/checks_02`
 to `checks_07`), and first on the databases named in
 `runs/checks_01_scan_flat_targets.rst`.
