@@ -68,4 +68,18 @@ checked.
 Route stage
 ===========
 
-Not yet read.
+The route stage (``make top-route``, 14 threads) started at 13:48 and was
+stopped by hand at 16:17, after 149 minutes, so that the sitting could
+end between runs. The run has no routed database. From ``5_2_route.log``:
+
+=======================  ===============  ===============  ==============
+pass                     top run 19       top run 21       elapsed
+=======================  ===============  ===============  ==============
+1                        25,113           22,768           75 min
+2                        5,534            14,729 at 50%    56 min, cut
+=======================  ===============  ===============  ==============
+
+The first pass took 75 minutes (top run 19's whole stage took 145), and
+the second had reached half of its work after 56 minutes. The slower
+passes were not diagnosed: the congestion map and the violations'
+places were not read. The machine ran nothing else beside the router.

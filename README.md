@@ -22,7 +22,7 @@ their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
 `doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 20,
 the same database; VSS is worst at the line buffers' SRAM 2 in the
 south-west, VDD at the tile clock trunk);
-`doc/images/gorai_dms_placed.png` is top run 16 at global route (hub
+`doc/images/gorai_dms_placed.png` is top run 21 at global route (hub
 logic over the west column in blue, the stage-1 strip in red, the
 collector comb in green, repeater strips in violet) and
 `doc/images/gorai_dms_congestion_M6.png` its M6 use at global route
@@ -50,7 +50,8 @@ The tile is routed to GDS and signed off with that change: its whole run
 ends SIGNOFF PASS dms_tile (tile run 7, `runs/tile_07_scan_enable.rst`;
 `scan_en` hold +18.1 ps at FF, setup +4.43 ns at SS in shift). The top
 with that change (top run 21, `runs/top_21_scan_enable.rst`) is built
-through its route stage and has no ECO or sign-off yet. On its tree
+through global route; its route stage was stopped in its second pass,
+so it has no routed database, ECO or sign-off. On its tree
 stage 8 SE pins of the line buffers' read registers missed hold from
 `scan_en` at FF (worst -13.6 ps, placement estimates), which the ECO now
 lists with the other hold misses; the tiles' `scan_en` pins and the clock
