@@ -82,4 +82,4 @@ pass                     top run 19       top run 21       elapsed
 The first pass took 75 minutes (top run 19's whole stage took 145), and
 the second had reached half of its work after 56 minutes. The slower
 passes were not diagnosed: the congestion map and the violations'
-places were not read. The machine ran nothing else beside the router.
+places were not read. Beside the router only short sessions of one or two threads ran.
