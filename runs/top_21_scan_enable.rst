@@ -83,3 +83,44 @@ The first pass took 75 minutes (top run 19's whole stage took 145), and
 the second had reached half of its work after 56 minutes. The slower
 passes were not diagnosed: the congestion map and the violations'
 places were not read. Beside the router only short sessions of one or two threads ran.
+
+Route stage, second start
+=========================
+
+The route stage was started again on the same global-route database in
+the next sitting (``make top-route``, 14 threads, alone on the machine
+until its end), and ran to its end in 5 h 34 min (16:36 to 22:10). Each
+pass repeated the stopped run's counts where both reached (22,768 after
+the first, 14,729 at half of the second), as the router's result is fixed
+at a fixed thread count. From ``5_2_route.log``:
+
+=======  ===============  ===============  ==========
+pass     top run 20       top run 21       elapsed
+=======  ===============  ===============  ==========
+1        23,085           22,768           74 min
+2        4,495            4,282            124 min
+3        3,485            3,363            67 min
+4        244              169              52 min
+5        36               36               14 min
+=======  ===============  ===============  ==========
+
+Top run 20's stage took 3 h 32 min beside other runs and top run 19's
+2 h 25 min alone; this one took 5 h 34 min alone on the machine. The passes' counts are close to top run
+20's, so the extra time lies in the work a pass does, not in how many
+violations it meets. Within each pass a few tenths of the die took most
+of the time (in the second pass, 0 to 10%, 20 to 30%, 50 to 60% and 70
+to 80% took 13 to 14 minutes each, the other tenths 1 to 3); which
+regions those are was not read. At global route M6 over the tiles was
+75% used with an overflow of 1,257, and the busiest M6 cut across the
+north row (x = 310.6 um) held 2,082 of 2,146 tracks, 97%
+(``5_1_grt_congestion.rpt``); M7 over the tiles was 4% used, since the
+crossing nets run east to west and M7 is vertical.
+
+The floorplan check on a final database written from the route stage
+(``TOP_FINAL_SOURCE=5_2_route``, fill only; ``make check-top-floorplan``,
+log ``build/checks/floorplan/gorai_dms.log``) passes every item but
+utilization: 47.7% of 11,805 um2 of fences and strips (5,628 um2 of
+cells) against 54% +- 6; hub 50.9%, stage-1 strip 54.2%, collector
+47.4%. Chains (1,432, 1,432, 1,432, 1,433 and 86 flip-flops), macros
+(18, no fault), orientation, channels, pin sides, keep-outs and routing
+layers pass.
