@@ -366,7 +366,7 @@ area without taps. Records are in the files named.
      - top_20_channel_pairs.rst
    * - top 21
      - 2fc4330
-     - top run 20's flow from an empty build folder on tile run 7, scan_en free in shift mode (commit 79fcacd); tree stage: 8 SE pins under hold from scan_en at FF (-13.6 ps, estimates), left to the ECO, which now lists them; route stage, started again, ended after 5 passes and 5 h 34 min with 36 violations; floorplan check on it: all items but utilization (47.7% against 54% +- 6); no ECO yet
+     - top run 20's flow from an empty build folder on tile run 7, scan_en free in shift mode (commit 79fcacd); tree stage: 8 SE pins under hold from scan_en at FF (-13.6 ps, estimates), left to the ECO, which now lists them; route stage, started again, ended after 5 passes and 5 h 34 min with 36 violations; floorplan check on it: all items but utilization (47.7% against 54% +- 6); sign-off of the route stage: SIGNOFF FAIL, 22 passed, hold -13.3 ps at FF in shift (scan_en into SE pins) and -13.2 ps in func, setup +13.1 ps; crossings' reset entries now name both modes; no ECO yet
      - +9.6 ps (global route)
      - 0 (global route)
      - -0.8 ps at FF (global route)

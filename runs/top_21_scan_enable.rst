@@ -124,3 +124,81 @@ cells) against 54% +- 6; hub 50.9%, stage-1 strip 54.2%, collector
 47.4%. Chains (1,432, 1,432, 1,432, 1,433 and 86 flip-flops), macros
 (18, no fault), orientation, channels, pin sides, keep-outs and routing
 layers pass.
+
+Sign-off of the route stage
+===========================
+
+The final stage wrote the route stage's database with fill only
+(``make build/gorai_dms/6_final.gds TOP_FINAL_SOURCE=5_2_route``), and
+``signoff run signoff/gorai_dms.toml --out build/signoff/gorai_dms_route``
+(signoff 1.6d, no ``--record``) judged it in 41 minutes: SIGNOFF FAIL, 22
+checks passed; failed crossings, routing, drc, lvs, slack, clocks,
+electrical and record. Slack, clocks, electrical, routing, drc, the lvs
+shorts and the record are the ECO's work, as on the route stages of top
+runs 17 and 19; the ECO has not run on this database.
+
+========================================  ==========================================
+item                                      top run 21, route stage
+========================================  ==========================================
+setup, func, SS                           +13.1 ps
+hold, func, SS / TT / FF                  -5.1 / -14.1 / -13.2 ps (2 / 8 / 20
+                                          endpoints; worst u_seq/bank_address[4]
+                                          into SRAM bank 0's addr_in[4])
+setup, shift, SS                          +3,079.0 ps
+hold, shift, SS / FF                      -7.9 / -13.3 ps (4 / 29 endpoints;
+                                          worst scan_en into
+                                          u_linebuf/g_buffer[1].read_word[42] SE)
+port skew, func, SS                       58.4 ps (limit 47.3; 19 of 846 port
+                                          registers over)
+slew over 320 ps, SS                      81 pins (worst u_passthru/_0917_/Y,
+                                          443.6 ps)
+input ports with no buffer                52
+routing / drc                             36 router violations; 4 markers of
+                                          M4.S.2 at x = 32.2 and 374.6 um
+lvs                                       7 shorts (collector column at
+                                          x = 373 to 379 um, two pt_in_data
+                                          ports); wells: 2,032
+IR, worst rail                            1.670%
+power, peak workload                      156.69 mW
+========================================  ==========================================
+
+``scan_en`` in shift mode
+-------------------------
+
+``scripts/scan_enable_report.tcl`` on the same database with sign-off's
+SS and FF parasitics (``build/checks/scan_enable/gorai_dms_route.log``):
+
+==================  =========  ======================  ============
+endpoints           count      hold SS / FF            setup SS
+==================  =========  ======================  ============
+SE pins             5,729      -7.1 / -13.8 ps         +3,093.5 ps
+                               (2 / 9 negative; 31
+                               under 20 ps at FF)
+test enables        65         +349.2 / +175.6 ps      +3,077.9 ps
+tile scan_en pins   8          +731.0 / +409.9 ps      +3,140.5 ps
+==================  =========  ======================  ============
+
+The misses stand where the tree stage's estimate put them (the line
+buffers' read registers, -13.6 ps at FF there). The ECO lists each SE
+pin under 20 ps and gives it a delay cell.
+
+Crossings in shift mode
+-----------------------
+
+crossings failed one item, ``unlisted/shift``: the two reset
+synchronizers' inputs (``core_rst_n``, ``cfg_rst_n``) and the bridge's
+reset (``u_regs.cfg_rst_late_n``) had no entry in shift mode. The check
+takes ``scan_en`` as 0 in every mode; with the earlier shift SDC, which
+held it at 1, those paths did not exist in shift mode, and the three
+entries named the functional mode alone. They now name both modes
+(``signoff/gorai_dms.toml``), and ``signoff run --only crossings --out
+build/signoff/gorai_dms_crossings`` on the same database passes 8 of 8
+items.
+
+lvs wells, tried again
+----------------------
+
+The ``wells`` item reports the same 2,032 n-wells inside the tiles on
+this GDS (signoff 1.6d, the installed version), and ``make
+check-tile-wells CHECK_TOP_SIGNOFF=build/signoff/gorai_dms_route``
+passes: all of them are the tiles' own (8 x 254).

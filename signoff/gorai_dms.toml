@@ -43,16 +43,19 @@ lib  = { slow = "build/dms_tile/views/dms_tile_slow.lib", typical = "build/dms_t
 # Crossings
 # ======================================================================
 
+# The crossings search takes scan_en as 0 in every mode. The shift SDC
+# leaves scan_en free, so the reset synchronizers' inputs are crossings in
+# shift mode as well, with the same structure as in the functional mode.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous reset pins, sampled by dms_reset_sync"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_regs.cfg_rst_late_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the bridge's core half is reset one cfg_clk cycle after the cfg half, through u_bridge_reset_sync"
 
 [[crossing]]

@@ -57,11 +57,19 @@ timed; the functional mode holds it at 0.
 - Top: top run 21 (`runs/top_21_scan_enable.rst`) is built with those
   constraints through the route stage, which left 36 router violations
   after its 5 passes. Its ECO, which also mends the hold misses from
-  `scan_en`, has not run, so `scan_en` is not yet signed off at the top.
-  On its tree stage 8 SE pins of the line buffers' read registers missed
-  hold from `scan_en` at FF (worst -13.6 ps, placement estimates); the
-  tiles' `scan_en` pins and the clock gates' test enables had over
-  170 ps.
+  `scan_en`, has not run, so `scan_en` is not yet met at the top. The
+  sign-off of the route stage without an ECO (SIGNOFF FAIL, 22 checks
+  passed) reads hold in shift mode -7.9 ps at SS and -13.3 ps at FF,
+  worst from `scan_en` into the SE pins of the line buffers' read
+  registers (9 SE pins negative at FF, 31 under 20 ps), while the tiles'
+  `scan_en` pins (+409.9 ps) and the clock gates' test enables
+  (+175.6 ps) meet it, and setup from `scan_en` has +3.08 ns at SS. Its
+  other misses are the ECO's work: functional hold -13.2 ps at FF,
+  port skew 58.4 ps against 47.3, 81 pins over the slew limit, 52
+  unbuffered input ports, 36 router violations, 4 DRC markers and 7 LVS
+  shorts. Its crossings check failed on the reset synchronizers in shift
+  mode, which had no entry there; their entries now name both modes, and
+  the check passes on the same database.
 - The last whole sign-off of the top is top run 20 after its ECO and
   threshold swaps (`runs/top_20_channel_pairs.rst`), under the earlier
   shift SDC, which held `scan_en` at 1: SIGNOFF OPEN gorai_dms, 29 checks
@@ -100,12 +108,12 @@ The following table gives the targets against the measured figures.
 | top outline | about 1.3:1 | 384.9 x 286.7 um, 1.34:1 | top run 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +7.8 ps at SS, hold +6.5 ps at FF | tile run 7 |
-| `scan_en` in shift mode, at the shift clock | setup and hold met at both levels | tile: hold +18.1 ps at FF (SE pins; test enables +161.2 ps), setup +4,428 ps at SS (sign-off SPEF). Top: not yet signed off; on top run 21's tree stage, placement estimates: hold -13.6 ps at FF on 8 SE pins (31 under 20 ps), tile pins +391.8 ps, test enables +173.6 ps, setup +3,029 ps at SS | tile run 7, top run 21 |
+| `scan_en` in shift mode, at the shift clock | setup and hold met at both levels | tile: hold +18.1 ps at FF (SE pins; test enables +161.2 ps), setup +4,428 ps at SS (sign-off SPEF). Top, route stage without an ECO, sign-off parasitics: hold -7.1 ps at SS and -13.8 ps at FF on SE pins (miss: 9 negative at FF, 31 under 20 ps), test enables +175.6 ps and tile pins +409.9 ps at FF, setup +3,077.9 ps at SS; the ECO that mends the SE pins has not run | tile run 7, top run 21 |
 | top floorplan check (`scripts/check_floorplan_top.tcl`) | every item passes | route stage of top run 21 (fill only): every item passes but utilization over fences and strips, 47.7% against 54% +- 6 (hub 50.9%, stage-1 strip 54.2%, collector 47.4%; miss); floorplan stage: pass (CI trial on 79fcacd) | top run 21 |
 | top setup, placed, SS | about -47 ps or better | +83.1 ps | top run 21 |
 | top setup and hold after the clock tree | 0 | -58.0 ps at SS after repair, hold +6.5 ps at SS and +1.2 ps at FF (placement estimates) | top run 21 |
 | top setup and hold at global route | 0 | +9.6 ps at SS, hold +6.6 ps at SS and -0.8 ps at FF | top run 21 |
-| top setup and hold, routed (sign-off) | 0 | top run 20 after its ECO and threshold swaps (`scan_en` held): +11.3 ps at SS, hold +5.6 ps at SS and FF, met at every corner in both modes | top run 20 |
+| top setup and hold, routed (sign-off) | 0 | top run 21's route stage, no ECO: +13.1 ps at SS, hold -13.2 ps at FF in func and -13.3 ps in shift (miss; the ECO's work). Top run 20 after its ECO and threshold swaps (`scan_en` held): +11.3 ps at SS, hold +5.6 ps at SS and FF, met at every corner in both modes | top runs 21 and 20 |
 | top router violations | 0 | top run 21: 36 after the route stage's 5 passes (22,768, 4,282, 3,363, 169, 36; 5 h 34 min); top run 20: 36 after the route stage's 5 passes, 0 after its ECO's 7 (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts and opens) | top run 21, top run 20 |
 | top clock insertion and skew, core_clk, SS | balanced against the tiles | 846.9 to 1,186.4 ps at the registers, port skew 39.8 ps in sign-off (limit 47.3), clock slew 34.5 ps at TT, on top run 20 after its ECO and threshold swaps | checks run 12, top run 20 |
 | SLVT share | 35% at most | tile 0.1%; final top 16.7% of its own cells, 1.8% of all | checks run 12 |
