@@ -107,10 +107,33 @@ pass     top run 20       top run 21       elapsed
 Top run 20's stage took 3 h 32 min beside other runs and top run 19's
 2 h 25 min alone; this one took 5 h 34 min alone on the machine. The passes' counts are close to top run
 20's, so the extra time lies in the work a pass does, not in how many
-violations it meets. Within each pass a few tenths of the die took most
-of the time (in the second pass, 0 to 10%, 20 to 30%, 50 to 60% and 70
-to 80% took 13 to 14 minutes each, the other tenths 1 to 3); which
-regions those are was not read. At global route M6 over the tiles was
+violations it meets. Within each pass a few tenths of the router's
+progress took most of the time (in the second pass, 0 to 10%, 20 to 30%,
+50 to 60% and 70 to 80% took 13 to 14 minutes each, the other tenths 1
+to 3).
+
+Where those tenths lie was read afterwards from the log and from the
+router's source (OpenROAD's ``FlexDR::optimizationFlow`` and
+``getBatchInfo``, as published; the installed build's own source was not
+read). A whole-die pass splits its workers into four groups by the
+parity of their column and row, and runs the groups one after another,
+each as a sweep of the columns from west to east; the progress lines
+count finished workers. Each quarter of the progress is therefore one
+sweep of the die, and the slow tenths are the start of each quarter:
+0 to 10% is the west 40% of the first sweep, 50 to 60% the same of the
+third, while 25 to 30% and 75 to 80% take the west 20% of the second and
+fourth. The tenths that hold only the east 40% of a sweep (40 to 50%,
+90 to 100%) were fast. The slow region is thus the west fifth of the
+die: the hub, 88.9 um wide, which holds 21,909 of the top's cells in its
+fence (``2_floorplan.log``) beside the line buffers' and weight banks'
+SRAMs. The router's time follows the top's own cells, and the tiles'
+area, crossed only on M6 and M7, costs little. The ECO's router of this
+run showed the same pattern in its first pass (17 to 19 minutes for
+0 to 10%, 20 to 30%, 50 to 60% and 70 to 80%, about 4 for each other
+tenth). Why this run's passes take longer than top run 19's was not
+read.
+
+At global route M6 over the tiles was
 75% used with an overflow of 1,257, and the busiest M6 cut across the
 north row (x = 310.6 um) held 2,082 of 2,146 tracks, 97%
 (``5_1_grt_congestion.rpt``); M7 over the tiles was 4% used, since the
