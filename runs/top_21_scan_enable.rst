@@ -225,3 +225,49 @@ The ``wells`` item reports the same 2,032 n-wells inside the tiles on
 this GDS (signoff 1.6d, the installed version), and ``make
 check-tile-wells CHECK_TOP_SIGNOFF=build/signoff/gorai_dms_route``
 passes: all of them are the tiles' own (8 x 254).
+
+ECO
+===
+
+The ECO (``make build/gorai_dms/5_3_eco.odb``, 14 threads, alone on the
+machine) started at 23:47 on the route stage's database, in the sitting
+after the route stage's sign-off, whose build folder it found. Its
+edits, from ``5_3_eco.log``, beside top run 20's (``scan_en`` held there):
+
+========================================  =====================  ======================
+figure                                    top run 20             top run 21
+========================================  =====================  ======================
+route stage, setup SS (ECO's extraction)  +22.3 ps               +14.3 ps
+route stage, hold FF                      -14.5 ps               -13.2 ps
+hold misses from ``scan_en`` listed       (not timed)            52
+hold delay cells / BUFx2 added            148 / 4                450 / 113
+hold misses kept                          (not read)             1
+input ports buffered                      52                     52
+port drivers upsized                      154                    145
+cells changed / neighbours moved          669 / 1,696            1,403 / 3,392
+nets rerouted                             3,328                  5,292
+========================================  =====================  ======================
+
+The one miss kept is ``u_front/descriptor_count[1]$_SDFF_PN0_/D``, whose
+setup slack (83.0 ps) could not pay for the buffers it needed. A port
+clock gate moved by one hop took the port registers' clock distance from
+58.4 to 32.4 ps on the ECO's estimate. How the 563 hold cells split
+between functional and ``scan_en`` endpoints was not read; the log
+prints only the totals.
+
+The router's passes, from ``DRT-0199`` and ``DRT-0267``:
+
+=======  =====================  =====================  ==========
+pass     top run 20             top run 21             elapsed
+=======  =====================  =====================  ==========
+1        10,000                 10,921                 100 min
+2        2,398                  2,255                  105 min
+3        2,242                  2,114                  72 min
+4        93                     103                    49 min
+=======  =====================  =====================  ==========
+
+The first three passes route the whole die and take as long as the route
+stage's (the hub's share again, see above); with about twice top run
+20's rerouted nets, the first four passes alone took 5 h 26 min against
+top run 20's 3 h 28 min for its whole router. At 05:24 the fifth pass
+had started on 103 violations.

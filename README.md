@@ -57,7 +57,10 @@ timed; the functional mode holds it at 0.
 - Top: top run 21 (`runs/top_21_scan_enable.rst`) is built with those
   constraints through the route stage, which left 36 router violations
   after its 5 passes. Its ECO, which also mends the hold misses from
-  `scan_en`, has not run, so `scan_en` is not yet met at the top. The
+  `scan_en` (52 SE pins listed under 20 ps), has not yet been signed
+  off: its router took 5 h 26 min for its first four passes (10,921,
+  2,255, 2,114, 103 violations), so `scan_en` is not yet met at the
+  top. The
   sign-off of the route stage without an ECO (SIGNOFF FAIL, 22 checks
   passed) reads hold in shift mode -7.9 ps at SS and -13.3 ps at FF,
   worst from `scan_en` into the SE pins of the line buffers' read
