@@ -254,9 +254,12 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_STAMPS)/repair
 
 # Slew and hold misses that the ECO's own extraction reads after its
 # router are met by swaps between threshold flavours, which keep every
-# wire (vt_swap.tcl): slew to 300 ps at SS against sign-off's 320, hold
-# to 3 ps at FF, keeping 30 ps of setup at SS through a slowed cell.
-SWAP_SETTINGS = SWAP_SLEW_PS=300 SWAP_HOLD_PS=3 SWAP_SETUP_KEEP_PS=30
+# wire (vt_swap.tcl): slew to 300 ps at SS against sign-off's 320, setup
+# to 10 ps at SS, keeping 10 ps of hold at FF through a sped-up cell, and
+# hold to 3 ps at FF, keeping 30 ps of setup at SS through a slowed cell.
+# The setup margin covers the difference between the ECO's extraction
+# and sign-off's (+1.9 against -1.0 ps on top run 21).
+SWAP_SETTINGS = SWAP_SLEW_PS=300 SWAP_HOLD_PS=3 SWAP_SETUP_KEEP_PS=30 SWAP_SETUP_PS=10 SWAP_SETUP_HOLD_KEEP_PS=10
 
 $(TOP_STAMPS)/swap: $(TOP_DIR)/5_3_eco.odb FORCE
 	@flow/common/stamp.py $@ $(SWAP_SETTINGS) -- $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/eco/after.spef \

@@ -12,6 +12,12 @@
 #
 # - Slew: the driver of every net with a pin over SWAP_SLEW_PS at SS
 #   takes the next faster flavour (R to L to SL).
+# - Setup: on every path under SWAP_SETUP_PS at SS, the data cells from
+#   the endpoint back take the next faster flavour (R to L to SL), each
+#   only where the worst hold slack at FF through it stays above
+#   SWAP_SETUP_HOLD_KEEP_PS, until the path has its margin (top run 21:
+#   the ECO's extraction read +1.9 ps at SS, and sign-off -1.0 ps on the
+#   port pt_in_valid into u_passthru/stage1_valid).
 # - Hold: on every path under SWAP_HOLD_PS at FF, the data cells from the
 #   endpoint back take the next slower flavour (SL to L to R), each only
 #   where the worst setup slack at SS through it stays above
@@ -33,6 +39,8 @@ read_constraints $::env(TOP_FUNC_SDC)
 set slew_target [expr {$::env(SWAP_SLEW_PS) + 0.0}]
 set hold_margin [expr {$::env(SWAP_HOLD_PS) + 0.0}]
 set setup_keep  [expr {$::env(SWAP_SETUP_KEEP_PS) + 0.0}]
+set setup_margin [expr {$::env(SWAP_SETUP_PS) + 0.0}]
+set hold_keep    [expr {$::env(SWAP_SETUP_HOLD_KEEP_PS) + 0.0}]
 
 proc swap_figures {label} {
     foreach corner {slow fast} {
@@ -103,6 +111,58 @@ foreach entry [slew_drivers $slew_target] {
     lassign $entry inst worst
     puts [format "miss: slew %.1f ps on the net of %s, no faster flavour" $worst [$inst getName]]
     incr misses
+}
+
+# ======================================================================
+# Setup
+# ======================================================================
+
+proc setup_slack {end} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $end] 0]
+    return [get_property $path slack]
+}
+
+proc worst_hold_through {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_min]
+        if {$slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+               -endpoint_path_count 1 -slack_max $setup_margin]
+foreach path $paths {
+    set end [get_full_name [get_property $path endpoint]]
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lappend cells $inst
+    }
+    foreach inst $cells {
+        set now [setup_slack $end]
+        if {$now >= $setup_margin} break
+        set twin [flavour_twin [[$inst getMaster] getName] -1]
+        if {$twin eq ""} continue
+        set hold [worst_hold_through $inst]
+        if {$hold < $hold_keep} continue
+        puts [format "setup: %s %.1f ps, hold through %s %.1f ps" $end $now [$inst getName] $hold]
+        swap_cell $inst $twin
+        incr swaps
+    }
+    set now [setup_slack $end]
+    if {$now < $setup_margin} {
+        puts [format "miss: setup %.1f ps at %s, no swap left on its path" $now $end]
+        incr misses
+    }
 }
 
 # ======================================================================
