@@ -366,13 +366,13 @@ area without taps. Records are in the files named.
      - top_20_channel_pairs.rst
    * - top 21
      - 2fc4330
-     - top run 20's flow from an empty build folder on tile run 7, scan_en free in shift mode (commit 79fcacd); tree stage: 8 SE pins under hold from scan_en at FF (-13.6 ps, estimates), left to the ECO, which now lists them; route stage, started again, ended after 5 passes and 5 h 34 min with 36 violations; floorplan check on it: all items but utilization (47.7% against 54% +- 6); sign-off of the route stage: SIGNOFF FAIL, 22 passed, hold -13.3 ps at FF in shift (scan_en into SE pins) and -13.2 ps in func, setup +13.1 ps; crossings' reset entries now name both modes; no ECO yet
-     - +9.6 ps (global route)
-     - 0 (global route)
-     - -0.8 ps at FF (global route)
-     - router count 1,310
-     - 36 router violations (route stage)
-     - 5,923 um2 (global route)
+     - top run 20's flow from an empty build folder on tile run 7, scan_en free in shift mode (commit 79fcacd); route stage, started again, ended after 5 passes and 5 h 34 min with 36 violations (the time in the hub's workers); ECO: 563 hold cells, 52 listed misses from scan_en, router 7 passes to 0 in 5 h 48 min; threshold swaps now also meet setup (pt_in_valid -1.0 ps in a stopped sign-off); sign-off: SIGNOFF OPEN, 28 passed, lvs open on wells alone, hold met in both modes with scan_en timed
+     - +8.5 ps (sign-off, SS)
+     - 0
+     - +5.5 ps at FF (sign-off)
+     - router count 1,310 (global route)
+     - 0 router violations, 0 DRC markers
+     - 5,963.0 um2 (sign-off)
      - top_21_scan_enable.rst
    * - checks 7
      - 2fc4330
@@ -384,6 +384,16 @@ area without taps. Records are in the files named.
      - --
      - --
      - checks_07_top_run13.rst
+   * - checks 13
+     - 2fc4330
+     - own checks on top run 21 after its ECO and threshold swaps: floorplan check (utilization 48.0%), scan shift, four-state run, tile wells, IR sums (1.65%, 1.79%) pass; hub (51.1%) and collector (47.6%) fences met, west strip 57.9% and tile utilization 61.5% miss; clock report; flat timing not run
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - checks_13_top_run21_eco.rst
    * - checks 12
      - 2fc4330
      - own checks on top run 20 after its ECO and threshold swaps: scan shift, four-state run, tile wells, IR sums (1.64%, 1.79%) pass; hub (51.1%) and collector (47.6%) fences met, west strip 54.7% and tile utilization 61.5% miss; flat timing, clock report

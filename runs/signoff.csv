@@ -21,16 +21,16 @@ gorai_dms,bench_cycles_per_pixel,3.9949
 gorai_dms,bench_mos_stall_cycles,2926
 gorai_dms,bench_workload_end_ns,80674.2
 gorai_dms,bench_workload_start_ns,65182.2
-gorai_dms,cell_area_um2,5938.35
+gorai_dms,cell_area_um2,5963.02
 gorai_dms,core_area_um2,110266
 gorai_dms,die_area_um2,110370
-gorai_dms,excepted_endpoints,340
-gorai_dms,exceptions,14
-gorai_dms,hold_slack_ns,0.005604
-gorai_dms,max_delays_ns,33.8182
+gorai_dms,excepted_endpoints,516
+gorai_dms,exceptions,13
+gorai_dms,hold_slack_ns,0.005457
+gorai_dms,max_delays_ns,33.8214
 gorai_dms,period_ns,0.9469
-gorai_dms,power_mw,156.565
-gorai_dms,setup_slack_ns,0.011286
+gorai_dms,power_mw,156.773
+gorai_dms,setup_slack_ns,0.008506
 gorai_dms,synth_cells,25781
-gorai_dms,timed_endpoints,31276
-gorai_dms,wire_length_um,992240
+gorai_dms,timed_endpoints,37166
+gorai_dms,wire_length_um,998575

@@ -264,10 +264,107 @@ pass     top run 20             top run 21             elapsed
 2        2,398                  2,255                  105 min
 3        2,242                  2,114                  72 min
 4        93                     103                    49 min
+5        7                      5                      14 min
+6        7                      5 (guides)             2 min
+7        0                      0 (stubborn tiles)     7 min
 =======  =====================  =====================  ==========
 
 The first three passes route the whole die and take as long as the route
-stage's (the hub's share again, see above); with about twice top run
-20's rerouted nets, the first four passes alone took 5 h 26 min against
-top run 20's 3 h 28 min for its whole router. At 05:24 the fifth pass
-had started on 103 violations.
+stage's (the hub's share again, see above). With about 1.6 times top run
+20's rerouted nets, the router took 5 h 48 min against 3 h 28 min; the
+whole stage, with both extractions, 6 h 0 min (23:47 to 05:47). The
+ECO's own extraction of the result (``5_3_eco_extract.log``): setup
++1.9 ps at SS, hold +16.0 ps at SS and +5.5 ps at FF.
+
+Threshold swaps and a stopped sign-off
+======================================
+
+``vt_swap.tcl`` as it stood found no slew or hold miss and swapped one
+cell. The final stage, GDS and views followed (05:54), and ``signoff run
+signoff/gorai_dms.toml --record --out build/signoff/gorai_dms`` started.
+Its first 20 checks passed but one, and it was stopped at 13 minutes
+(06:07), once the miss was known to need a new database:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 217 s
+            fail setup/func/SS: -0.001048 ns (at least 0), pt_in_valid to
+            u_passthru/stage1_valid$_DFF_P_/D; 1 of 15111 endpoints miss,
+            by 0.001048 ns in all
+
+Hold passed in both modes at every corner, ``scan_en`` into the SE pins
+included, and crossings, electrical (slew, unbuffered ports), clocks,
+macros and gatesim passed. The routing, drc, lvs, ir, power and record
+checks had not run.
+
+The path is the port ``pt_in_valid`` into the pass-through's first
+register, which the ECO's extraction read at +1.9 ps and sign-off at
+-1.0 ps. The swaps now also take each path under 10 ps at SS one
+flavour faster, cell by cell from the endpoint back, where 10 ps of hold
+at FF stays through the cell (commit cd14924). On this database the one
+path under 10 ps was this one: two of its hold buffers (``eco_hold_1077790``
+and ``hold_cell_10125925``, with 74.5 and 72.5 ps of hold through them)
+were swapped, and setup went to +11.4 ps on the ECO's extraction, hold
+unchanged (+16.0 / +5.5 ps). The final stage was built again from the
+swaps' database.
+
+Sign-off after the ECO and threshold swaps
+==========================================
+
+``signoff run signoff/gorai_dms.toml --record --out build/signoff/gorai_dms``
+(signoff 1.6d) on the final database built from the swaps, 42 minutes
+(06:13 to 06:56):
+
+::
+
+    OPEN  lvs          6 of 7 items passed, 1144 s
+    PASS  drc          3 of 3 items passed, 2526 s
+    SIGNOFF OPEN gorai_dms (not signed off): 28 passed; open: lvs; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+lvs is open on its ``wells`` item alone, on its 'tool:' row (the same
+2,032 n-wells, all the tiles' own; ``make check-tile-wells`` passes).
+``--record`` wrote the figures into ``runs/signoff.csv``; the exceptions
+(14 to 13), timed endpoints (31,276 to 37,166) and excepted endpoints
+(340 to 516) differ from top run 20's, as the shift mode now times
+``scan_en``. From ``report.json``:
+
+========================================  =====================  =====================
+item                                      top run 20 after ECO   top run 21 after ECO
+                                          (``scan_en`` held)     (``scan_en`` timed)
+========================================  =====================  =====================
+setup, func, SS / TT / FF                 +11.3 ps at SS         +8.5 / +155.1 / +210.4 ps
+hold, func, SS / TT / FF                  +5.6 at SS and FF      +16.0 / +10.8 / +5.5 ps
+setup, shift, SS                          (not read)             +3,079.9 ps
+hold, shift, SS / TT / FF                 (not read)             +16.0 / +10.8 / +5.5 ps
+port skew, core_clk, func SS              39.8 ps                32.0 ps (limit 47.3)
+clock slew, TT                            34.5 ps                37.1 ps
+routing, DRC, LVS shorts                  0, 0, 0                0, 0, 0
+IR, VDD / VSS                             1.511 / 1.669%         1.53 / 1.67%
+power, peak workload                      156.57 mW              156.77 mW
+cell area                                 5,938.3 um2            5,963.0 um2
+wire length                               992,240 um             998,575 um
+========================================  =====================  =====================
+
+Slack passed all 36 items: hold in the shift mode, where ``scan_en`` is
+free, is met at every corner, so every SE pin, clock-gate test enable
+and tile ``scan_en`` pin has its hold and setup at the shift clock.
+
+``scripts/scan_enable_report.tcl`` on the same database with sign-off's
+SS and FF parasitics (``build/checks/scan_enable/gorai_dms.log``):
+
+==================  =========  ======================  ============
+endpoints           count      hold SS / FF            setup SS
+==================  =========  ======================  ============
+SE pins             5,729      +90.0 / +42.0 ps        +3,096.7 ps
+                               (none under 20 ps)
+test enables        65         +341.5 / +176.7 ps      +3,082.8 ps
+tile scan_en pins   8          +778.4 / +443.9 ps      +3,122.4 ps
+==================  =========  ======================  ============
+
+Before the ECO the worst SE pin had -13.8 ps at FF (route stage, above).
+The shift mode's worst hold in sign-off (+5.5 ps at FF) lies on other
+paths than those from ``scan_en``.
+
+The own checks on this build are recorded in
+``runs/checks_13_top_run21_eco.rst``.

@@ -13,14 +13,13 @@ port and a two-cycle pass-through of the ISP's 256-bit bus.
 <img src="doc/images/gorai_dms_routed.png" width="400" alt="routed gorai_dms">
 
 The pictures show M1 to M7 of the routed tile (tile run 6, built again
-in top run 19) and of the routed top (top run 20 after its ECO and
+in top run 19) and of the routed top (top run 21 after its ECO and
 threshold swaps: hub logic and SRAM pair columns in the west, two rows of four tiles, the collector
 comb in the east column), drawn from
 their GDS by `make pictures`. `doc/images/dms_tile_ir_VDD.png` and
 `_VSS.png` map the tile's static drop per rail (tile run 6), and
-`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 20,
-the same database; VSS is worst at the line buffers' SRAM 2 in the
-south-west, VDD at the tile clock trunk);
+`doc/images/gorai_dms_ir_VDD.png` and `_VSS.png` the top's (top run 21,
+the same database);
 `doc/images/gorai_dms_placed.png` is top run 21 at global route (hub
 logic over the west column in blue, the stage-1 strip in red, the
 collector comb in green, repeater strips in violet) and
@@ -55,44 +54,34 @@ timed; the functional mode holds it at 0.
   +18.1 ps at FF (SE pins; test enables +161.2 ps) and setup +4.43 ns
   at SS.
 - Top: top run 21 (`runs/top_21_scan_enable.rst`) is built with those
-  constraints through the route stage, which left 36 router violations
-  after its 5 passes. Its ECO, which also mends the hold misses from
-  `scan_en` (52 SE pins listed under 20 ps), has not yet been signed
-  off: its router took 5 h 26 min for its first four passes (10,921,
-  2,255, 2,114, 103 violations), so `scan_en` is not yet met at the
-  top. The
-  sign-off of the route stage without an ECO (SIGNOFF FAIL, 22 checks
-  passed) reads hold in shift mode -7.9 ps at SS and -13.3 ps at FF,
-  worst from `scan_en` into the SE pins of the line buffers' read
-  registers (9 SE pins negative at FF, 31 under 20 ps), while the tiles'
-  `scan_en` pins (+409.9 ps) and the clock gates' test enables
-  (+175.6 ps) meet it, and setup from `scan_en` has +3.08 ns at SS. Its
-  other misses are the ECO's work: functional hold -13.2 ps at FF,
-  port skew 58.4 ps against 47.3, 81 pins over the slew limit, 52
-  unbuffered input ports, 36 router violations, 4 DRC markers and 7 LVS
-  shorts. Its crossings check failed on the reset synchronizers in shift
-  mode, which had no entry there; their entries now name both modes, and
-  the check passes on the same database.
-- The last whole sign-off of the top is top run 20 after its ECO and
-  threshold swaps (`runs/top_20_channel_pairs.rst`), under the earlier
-  shift SDC, which held `scan_en` at 1: SIGNOFF OPEN gorai_dms, 29 checks
-  passed, and lvs open on its `wells` item alone, which the command
-  cannot judge on a top with hardened blocks (see Tools). Its figures in
-  the table below are those of a top whose `scan_en` was not timed.
-- Misses of the project's own targets on top run 20 (checks run 12),
-  each a row of `signoff/pending`: tile utilization 61.5% against 58%,
-  the top's west stage-1 strip 54.7% against 54%, and flat setup
-  -10.0 ps at SS on the input port `mos_valid` (the top on its views
-  +11.8 ps).
-- The top floorplan check fails one item on top run 21's route stage:
-  utilization over the fences and strips 47.7% against 54% +- 6 (hub
-  50.9%, stage-1 strip 54.2%, collector 47.4%); every other item passes.
+  constraints through its ECO, which also mended the hold misses from
+  `scan_en` (52 SE pins listed under 20 ps), and its threshold swaps,
+  which since commit cd14924 also take paths under 10 ps of setup one
+  flavour faster. Its sign-off (`signoff run signoff/gorai_dms.toml
+  --record`, signoff 1.6d): SIGNOFF OPEN gorai_dms, 28 checks passed,
+  not signed off. Slack passes all 36 items, setup +8.5 ps at SS and
+  hold +5.5 ps at FF, hold in both modes at every corner with `scan_en` timed into every SE pin,
+  clock-gate test enable and tile `scan_en` pin (from `scan_en` alone,
+  `scripts/scan_enable_report.tcl` on sign-off's parasitics: SE pins
+  +42.0 ps, test enables +176.7 ps, tile pins +443.9 ps at FF, setup
+  +3,082.8 ps at SS); routing, lvs shorts,
+  ir (VDD 1.53%, VSS 1.67%), power, crossings, electrical and clocks
+  pass, and lvs stays open on its `wells` item alone, which the command
+  cannot judge on a top with hardened blocks (see Tools).
+- Misses of the project's own targets, each a row of `signoff/pending`:
+  tile utilization 61.5% against 58% (checks run 13), the top's west
+  stage-1 strip 57.9% against 54% on top run 21 (hub 51.1%, collector
+  47.6%), and flat setup -10.0 ps at SS on the input port `mos_valid`
+  on top run 20 (checks run 12; the top on its views +11.8 ps), which
+  was not run again on top run 21.
+- The top floorplan check passes every item on the final of top run 21
+  (utilization over the fences and strips 48.0% against 54% +- 6).
 
 The reroute stage (`flow/gorai_dms/repair_route.tcl`, `make top-repair`,
 commit 92b2ff6) routes the nets of the ECO router's last violations
 again. It is outside the default chain: the final stage takes it only
 with `TOP_FINAL_SOURCE=5_4_repair`, since the ECO's router runs until no
-violation is left (top runs 19 and 20). Its one run, on top run 17,
+violation is left (top runs 19, 20 and 21). Its one run, on top run 17,
 stopped unfinished.
 
 The following table gives the targets against the measured figures.
@@ -107,24 +96,24 @@ The following table gives the targets against the measured figures.
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
 | tile utilization | 58% | 58.0% placed; 61.5% routed, with the clock tree, repair and output buffers (miss) | checks runs 1 and 12 |
-| top fenced-region utilization | 54% | hub 51.1%, stage-1 strip 54.7% (miss; 39 of the ECO's hold cells stand in it), collector comb 47.6%, on the final of top run 20. The floorplan keeps the fences below the target, so that the final top stays near it | checks run 12 |
+| top fenced-region utilization | 54% | hub 51.1%, stage-1 strip 57.9% (miss; the ECO's hold cells of paths from input ports stand in it), collector comb 47.6%, on the final of top run 21. The floorplan keeps the fences below the target, so that the final top stays near it | checks run 13 |
 | top outline | about 1.3:1 | 384.9 x 286.7 um, 1.34:1 | top run 8 |
 | channels between tiles | 12 um at most | 4.3 um, spine 10.2 um (final top) | top run 7 |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks; setup +7.8 ps at SS, hold +6.5 ps at FF | tile run 7 |
-| `scan_en` in shift mode, at the shift clock | setup and hold met at both levels | tile: hold +18.1 ps at FF (SE pins; test enables +161.2 ps), setup +4,428 ps at SS (sign-off SPEF). Top, route stage without an ECO, sign-off parasitics: hold -7.1 ps at SS and -13.8 ps at FF on SE pins (miss: 9 negative at FF, 31 under 20 ps), test enables +175.6 ps and tile pins +409.9 ps at FF, setup +3,077.9 ps at SS; the ECO that mends the SE pins has not run | tile run 7, top run 21 |
-| top floorplan check (`scripts/check_floorplan_top.tcl`) | every item passes | route stage of top run 21 (fill only): every item passes but utilization over fences and strips, 47.7% against 54% +- 6 (hub 50.9%, stage-1 strip 54.2%, collector 47.4%; miss); floorplan stage: pass (CI trial on 79fcacd) | top run 21 |
+| `scan_en` in shift mode, at the shift clock | setup and hold met at both levels | tile: hold +18.1 ps at FF (SE pins; test enables +161.2 ps), setup +4,428 ps at SS (sign-off SPEF). Top after its ECO and threshold swaps, sign-off: shift hold +16.0 ps at SS, +10.8 ps at TT and +5.5 ps at FF, setup +3,079.9 ps at SS, with `scan_en` timed into every SE pin, test enable and tile pin (the ECO listed 52 SE pins under 20 ps) | tile run 7, top run 21 |
+| top floorplan check (`scripts/check_floorplan_top.tcl`) | every item passes | final of top run 21 after its ECO and threshold swaps: every item passes, utilization over fences and strips 48.0% against 54% +- 6; floorplan stage: pass (CI trial on 79fcacd) | checks run 13 |
 | top setup, placed, SS | about -47 ps or better | +83.1 ps | top run 21 |
 | top setup and hold after the clock tree | 0 | -58.0 ps at SS after repair, hold +6.5 ps at SS and +1.2 ps at FF (placement estimates) | top run 21 |
 | top setup and hold at global route | 0 | +9.6 ps at SS, hold +6.6 ps at SS and -0.8 ps at FF | top run 21 |
-| top setup and hold, routed (sign-off) | 0 | top run 21's route stage, no ECO: +13.1 ps at SS, hold -13.2 ps at FF in func and -13.3 ps in shift (miss; the ECO's work). Top run 20 after its ECO and threshold swaps (`scan_en` held): +11.3 ps at SS, hold +5.6 ps at SS and FF, met at every corner in both modes | top runs 21 and 20 |
-| top router violations | 0 | top run 21: 36 after the route stage's 5 passes (22,768, 4,282, 3,363, 169, 36; 5 h 34 min); top run 20: 36 after the route stage's 5 passes, 0 after its ECO's 7 (sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts and opens) | top run 21, top run 20 |
-| top clock insertion and skew, core_clk, SS | balanced against the tiles | 846.9 to 1,186.4 ps at the registers, port skew 39.8 ps in sign-off (limit 47.3), clock slew 34.5 ps at TT, on top run 20 after its ECO and threshold swaps | checks run 12, top run 20 |
-| SLVT share | 35% at most | tile 0.1%; final top 16.7% of its own cells, 1.8% of all | checks run 12 |
+| top setup and hold, routed (sign-off) | 0 | top run 21 after its ECO and threshold swaps: setup +8.5 ps at SS (func), hold +5.5 ps at FF, met at every corner in both modes with `scan_en` timed | top run 21 |
+| top router violations | 0 | top run 21: 36 after the route stage's 5 passes (5 h 34 min), 0 after its ECO's 7 (10,921, 2,255, 2,114, 103, 5, 5, 0; 5 h 48 min); sign-off: 0 routing violations, 0 DRC markers, 0 LVS shorts and opens | top run 21 |
+| top clock insertion and skew, core_clk, SS | balanced against the tiles | 846.9 to 1,186.4 ps at the registers, port skew 32.0 ps in sign-off (limit 47.3), clock slew 37.1 ps at TT, on top run 21 after its ECO and threshold swaps | checks run 13, top run 21 |
+| SLVT share | 35% at most | tile 0.1%; final top 16.5% of its own cells, 1.8% of all | checks run 13 |
 | scan chains | 1,500 flip-flops at most | tile 1,426 and 1,427, top 1,432, 1,432, 1,432, 1,433 and 86; all 21 shift intact on the final top | checks run 3 |
 | busiest M6 cut over the tiles | under 100% | 97% north, 95% south at x = 310.6 um; M6 over the tiles 75% used, with an overflow of 1,257 (`reports/5_1_grt_congestion.rpt`) | top run 21, global route |
-| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top 1.511% (VDD, at the tile clock trunk) and 1.669% (VSS, at the line buffers' SRAM 2), sums with the tile's 1.64% and 1.79%, on top run 20 after its ECO and threshold swaps; tile 0.125% and 0.125% | checks run 12, top run 20, tile run 6 |
-| power, peak workload | none given | 156.57 mW | top run 20 after its ECO and threshold swaps |
-| flat timing across both levels | 0 | setup -10.0 ps at SS flat (miss: the input port mos_valid into a front-end clock gate enable; the top on its views +11.8 ps), hold met at both corners, on top run 20 after its ECO and threshold swaps | checks run 12 |
+| static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top 1.53% (VDD) and 1.67% (VSS), sums with the tile's 1.65% and 1.79%, on top run 21 after its ECO and threshold swaps; tile 0.125% and 0.125% | checks run 13, top run 21, tile run 6 |
+| power, peak workload | none given | 156.77 mW | top run 21 after its ECO and threshold swaps |
+| flat timing across both levels | 0 | setup -10.0 ps at SS flat (miss: the input port mos_valid into a front-end clock gate enable; the top on its views +11.8 ps), hold met at both corners, on top run 20 after its ECO and threshold swaps; not run on top run 21 | checks run 12 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
