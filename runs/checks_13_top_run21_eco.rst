@@ -14,10 +14,9 @@ its threshold swaps' database (``5_5_swap``, after the ECO), with the
 SPEF and IR results of both levels' sign-off runs on the same build.
 ``make xprop`` ran on the same checkout beside the first, stopped
 sign-off (it reads the RTL alone). The targets step exited 2 on its two
-misses; every other step exited 0. ``make check-flat-timing`` was not
-run on this build, for lack of time in the sitting; its last figures
-are those of top run 20 (checks run 12). The figures below are copied
-from the steps' output.
+misses, and ``make -k check-flat-timing`` (last, 07:11) exited 2 on its
+slow corner's miss; every other step exited 0. The figures below are
+copied from the steps' output.
 
 - Top floorplan: ``FLOORPLAN CHECK PASSED``, every item; utilization
   48.0% of 11,805 um2 of fences and strips (5,670 um2 of cells) against
@@ -32,6 +31,14 @@ from the steps' output.
 - Clock report: ``core_clk`` 5,732 sinks, 846.9 to 1,186.4 ps at SS and
   527.4 to 786.0 ps at FF at the registers, the same as top run 20's
   (checks run 12); ``cfg_clk`` 88 sinks, 374.1 to 446.4 ps at SS.
+- Flat timing, with the sign-off SPEF of both levels: ``FLAT TIMING
+  MISS at the slow corner: setup_wns -12.1 ps`` (TNS -27.2 ps), on the
+  input port ``mos_valid`` into ``u_front/descriptor_write``; the top on
+  the tile's views reads +9.0 ps and the tile alone +7.8 ps, so the
+  flat session loses 19.9 ps on this port path (top run 20: -10.0 ps on
+  the same port into a front-end clock gate). Hold +16.0 ps at SS and
+  ``FLAT TIMING PASS at the fast corner`` (hold +5.5 ps, setup
+  +175.4 ps).
 - IR sums (tile + top): VDD 0.12 + 1.53 = 1.65%, VSS 0.12 + 1.67 =
   1.79%, against 2.4%: PASS.
 

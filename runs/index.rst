@@ -386,10 +386,10 @@ area without taps. Records are in the files named.
      - checks_07_top_run13.rst
    * - checks 13
      - 2fc4330
-     - own checks on top run 21 after its ECO and threshold swaps: floorplan check (utilization 48.0%), scan shift, four-state run, tile wells, IR sums (1.65%, 1.79%) pass; hub (51.1%) and collector (47.6%) fences met, west strip 57.9% and tile utilization 61.5% miss; clock report; flat timing not run
-     - --
-     - --
-     - --
+     - own checks on top run 21 after its ECO and threshold swaps: floorplan check (utilization 48.0%), scan shift, four-state run, tile wells, IR sums (1.65%, 1.79%) pass; hub (51.1%) and collector (47.6%) fences met, west strip 57.9% and tile utilization 61.5% miss; flat timing (mos_valid -12.1 ps at SS) misses; clock report
+     - -12.1 ps flat (top +9.0 ps on its views)
+     - -0.03 ns flat
+     - met flat (+5.5 ps at FF)
      - --
      - --
      - --

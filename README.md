@@ -71,9 +71,8 @@ timed; the functional mode holds it at 0.
 - Misses of the project's own targets, each a row of `signoff/pending`:
   tile utilization 61.5% against 58% (checks run 13), the top's west
   stage-1 strip 57.9% against 54% on top run 21 (hub 51.1%, collector
-  47.6%), and flat setup -10.0 ps at SS on the input port `mos_valid`
-  on top run 20 (checks run 12; the top on its views +11.8 ps), which
-  was not run again on top run 21.
+  47.6%), and flat setup -12.1 ps at SS on the input port `mos_valid`
+  (checks run 13; the top on its views +9.0 ps).
 - The top floorplan check passes every item on the final of top run 21
   (utilization over the fences and strips 48.0% against 54% +- 6).
 
@@ -113,7 +112,7 @@ The following table gives the targets against the measured figures.
 | busiest M6 cut over the tiles | under 100% | 97% north, 95% south at x = 310.6 um; M6 over the tiles 75% used, with an overflow of 1,257 (`reports/5_1_grt_congestion.rpt`) | top run 21, global route |
 | static IR drop | tile 0.4%, top 2.0%, sum 2.4% | top 1.53% (VDD) and 1.67% (VSS), sums with the tile's 1.65% and 1.79%, on top run 21 after its ECO and threshold swaps; tile 0.125% and 0.125% | checks run 13, top run 21, tile run 6 |
 | power, peak workload | none given | 156.77 mW | top run 21 after its ECO and threshold swaps |
-| flat timing across both levels | 0 | setup -10.0 ps at SS flat (miss: the input port mos_valid into a front-end clock gate enable; the top on its views +11.8 ps), hold met at both corners, on top run 20 after its ECO and threshold swaps; not run on top run 21 | checks run 12 |
+| flat timing across both levels | 0 | setup -12.1 ps at SS flat (miss: the input port mos_valid into u_front/descriptor_write; the top on its views +9.0 ps), hold +5.5 ps at FF, met at both corners, on top run 21 after its ECO and threshold swaps | checks run 13 |
 
 The utilization targets are read as the floorplan's density; the routed
 figures include the clock tree and repair buffers and are higher. The top's
