@@ -19,6 +19,12 @@ export TMPDIR=/tmp
 rm -rf "$work"
 mkdir -p "$work" "$out/reports"
 
+# ORFS runs one step at a time. A -j inherited from the calling make
+# would start its Yosys recipe once for each of its two targets
+# (1_2_yosys.v and 1_2_yosys.sdc), two runs writing the same files side
+# by side, so the caller's make flags are dropped.
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 start=$(date +%s)
 make -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$work" \
     DONT_USE_CELLS="$dont_use" NUM_CORES="${NUM_CORES:-8}" "$@" synth
