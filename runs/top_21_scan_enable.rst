@@ -368,3 +368,21 @@ paths than those from ``scan_en``.
 
 The own checks on this build are recorded in
 ``runs/checks_13_top_run21_eco.rst``.
+
+lvs tried again
+===============
+
+On 2026-12-28 the lvs check alone was run again on the same final GDS
+(``signoff run signoff/gorai_dms.toml --only lvs --out
+build/signoff/gorai_dms_lvs_retry``, signoff 1.6d, the installed
+version, 658 s):
+
+::
+
+    OPEN  lvs          6 of 7 items passed, 658 s
+            fail wells: 2032 n-wells reach no tap (fill every row):
+            323.136,214.59 um, 255.744,214.59 um, 323.136,215.67 um, ...
+
+The same 2,032 n-wells, all inside the tiles, so the item keeps its
+'tool:' row in ``signoff/pending``; ``make check-tile-wells`` passed on
+this GDS in checks run 13.

@@ -159,10 +159,12 @@ top's chains and placed fill are judged on the final top by `make
 check-top-floorplan` in `make signoff`. `make ci-top-floorplan-fails`
 edits the floorplan three ways (SRAMs turned to R180, tile 5 moved onto
 tile 4, the mosaic pins on the north edge), and the check failed on each
-with the item named in its case (`tests/cases/top_floorplan/`). A trial
-of `.ci/run` on a clean clone of commit 79fcacd with an empty HOME and a
-bare environment passed in 1,485 s, beside the tile's detailed router
-(earlier: 1,543 s on fbde5cc).
+with the item named in its case (`tests/cases/top_floorplan/`). `make -j3
+ci` on a clean clone of commit f428728 with an empty HOME and a bare
+environment passed in 969 s, beside an lvs run of the top's sign-off
+(earlier: `.ci/run` on 79fcacd, 1,485 s). Synthesis runs ORFS's make
+without the caller's make flags, since an inherited `-j` ran its Yosys
+step twice side by side (commit f428728).
 
 `make signoff` has been run once from a clean checkout (top run 13): a
 clone of commit 6c55f34 with an empty build folder, built in two
