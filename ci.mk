@@ -5,9 +5,9 @@
 SIGNOFF ?= signoff
 CI_OUT  ?= build/ci
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-top-floorplan xprop
+.PHONY: ci ci-model ci-function ci-faults ci-early ci-floorplan ci-top-floorplan xprop
 
-ci: ci-model ci-flow ci-early ci-floorplan ci-top-floorplan ci-function xprop
+ci: ci-model ci-flow ci-early ci-floorplan ci-top-floorplan ci-function ci-faults xprop
 
 # Reference model and generated cases
 ci-model:
@@ -17,6 +17,12 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run signoff/gorai_dms.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/gorai_dms.function
 	$(SIGNOFF) run signoff/dms_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/dms_tile.function
+
+# The top's bench on the RTL as it is and on a copy with each fault of
+# tests/cases/faults: the runs that a case names pass on the first and
+# one of them fails on the second
+ci-faults:
+	FAULT_OUT=$(CI_OUT)/faults scripts/fault_bench.sh
 
 # Constraints and taps before routing: the tile on its placed database,
 # the top on its synthesized netlist

@@ -61,7 +61,8 @@
       "+test=regs +seed=4",
       "+test=cfg_reset +seed=6",
       "+test=resets +seed=7",
-      "+test=network +seed=8"
+      "+test=network +seed=8",
+      "+test=gain +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

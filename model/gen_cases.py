@@ -247,6 +247,26 @@ def case_network():
     return regs, stream
 
 
+def case_gain():
+    # Gains with bit 7 alone, bit 6 alone and every bit set, each with the
+    # shift that keeps the converted samples near d/16 and so unsaturated,
+    # so that each of the two highest partial products of d * G shows.
+    rng = random.Random(0x6A17)
+    regs = dm.weight_writes(random_lane_weights(rng))
+    frames = [
+        (64, 8, 0, 0x80, 11, (9, 9, 6), 4),
+        (64, 8, 40, 0x40, 10, (9, 9, 6), 4),
+        (64, 8, 100, 0xFF, 12, (9, 9, 6), 4),
+    ]
+    regs += settings_writes(*frames[0])
+    stream = []
+    for index, frame in enumerate(frames):
+        following = frames[index + 1] if index + 1 < len(frames) else None
+        after_sof = settings_writes(*following) if following else ()
+        stream += frame_beats(textured_scene(rng, frame[0], frame[1]), after_sof)
+    return regs, stream
+
+
 def case_regs():
     rng = random.Random(0x4E65)
     regs = dm.weight_writes(random_lane_weights(rng))
@@ -262,6 +282,7 @@ CASES = {
     "sensor":  case_sensor,
     "idle":    case_idle,
     "network": case_network,
+    "gain":    case_gain,
     "regs":    case_regs,
 }
 

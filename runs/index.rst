@@ -494,6 +494,16 @@ area without taps. Records are in the files named.
      - 
      - 
      - function_02_survivors_coverage_xprop.rst
+   * - function 3
+     - 2fc4330
+     - bench, coverage, mutants (top); faults of the front end's gain
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function_03_front_gain.rst
    * - four-state 1
      - 0e40247
      - Icarus run after reset, pass

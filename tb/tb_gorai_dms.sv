@@ -1676,6 +1676,7 @@ module tb_gorai_dms;
             "idle":       test_case_run("idle", PACE_FULL, READY_HIGH, 5000, 1'b0);
             "stalls":     test_case_run("b2b", PACE_GAPS, READY_RANDOM, 200, 1'b0);
             "network":    test_case_run("network", PACE_GAPS, READY_RANDOM, 200, 1'b0);
+            "gain":       test_case_run("gain", PACE_FULL, READY_RANDOM, 200, 1'b0);
             "b2b":        test_b2b();
             "edges": begin
                 test_case_run("edges", PACE_GAPS, READY_HIGH, 200, 1'b0);

@@ -496,6 +496,23 @@ def test_network_case_residual_follows_the_ramp():
     assert all(0 < band < 4095 for band in bands)
 
 
+def test_gain_case_reaches_the_high_gain_bits():
+    # Frames whose gain sets bit 7 and bit 6, with the converted samples
+    # inside (0, 255), so that a wrong weight of either partial product
+    # changes the samples and the bands.
+    frames, _ = case_frames("gain")
+    seen = set()
+    for frame, settings in frames:
+        samples = [v for line in frame for v in line]
+        inside = sum(1 for v in samples if 0 < v < 255)
+        if inside < 0.9 * len(samples):
+            continue
+        for bit in (6, 7):
+            if settings.gain >> bit & 1:
+                seen.add(bit)
+    assert seen == {6, 7}
+
+
 # ======================================================================
 # Peak workload toggle
 # ======================================================================

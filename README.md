@@ -89,8 +89,8 @@ The following table gives the targets against the measured figures.
 |---|---|---|---|
 | cycles per pixel, peak workload | at most 4.0 | 3.9949 | function runs 1 and 2 |
 | longest `mos_ready` stall, workload | 3,072 cycles | 2,926 cycles | function run 1 |
-| line and branch coverage | 90% | 100% and 100% at both levels | function run 2 |
-| mutants caught | 26 of 30, 14 of 20 | tile 29 and 20 (with its own bench), top 27 and 19 | tile run 5, function run 2 |
+| line and branch coverage | 90% | 100% and 100% at both levels | function run 2; top again in function run 3 |
+| mutants caught | 26 of 30, 14 of 20 | tile 29 and 20 (with its own bench), top 27 and 19 | tile run 5, function runs 2 and 3 |
 | four-state run, control outputs known after reset | no X | pass | function run 2 |
 | tile cells | plan 26,500 | 38,088 synthesized, 40,245 routed | tile runs 4 and 5 |
 | top own cells (first synthesis) | plan 17,000 | 25,861 | top run 2 |
@@ -154,7 +154,13 @@ top's floorplan (`make ci-top-floorplan`: built on the placed tile's views,
 it fails on an illegal or misoriented macro, an unconnected supply, a pin
 off its edge, a missing keep-out or fence, a fence fill outside 42% +- 6 or
 a signal above M7), `signoff run --only lock,design,bench,coverage,mutants`
-at both levels and the four-state run, three targets side by side. The
+at both levels, the fault check and the four-state run, three targets
+side by side. The fault check (`make ci-faults`,
+`scripts/fault_bench.sh`) builds the top's bench on the RTL and on a
+copy with each one-line fault of `tests/cases/faults/`, and fails unless
+the runs that a case names pass on the RTL and one of them fails on the
+fault; its cases are the front end's gain bits 6 and 7, which only
+`test=gain` reaches (function run 3). The
 top's chains and placed fill are judged on the final top by `make
 check-top-floorplan` in `make signoff`. `make ci-top-floorplan-fails`
 edits the floorplan three ways (SRAMs turned to R180, tile 5 moved onto
