@@ -165,10 +165,10 @@ top's chains and placed fill are judged on the final top by `make
 check-top-floorplan` in `make signoff`. `make ci-top-floorplan-fails`
 edits the floorplan three ways (SRAMs turned to R180, tile 5 moved onto
 tile 4, the mosaic pins on the north edge), and the check failed on each
-with the item named in its case (`tests/cases/top_floorplan/`). `make -j3
-ci` on a clean clone of commit f428728 with an empty HOME and a bare
-environment passed in 969 s, beside an lvs run of the top's sign-off
-(earlier: `.ci/run` on 79fcacd, 1,485 s). Synthesis runs ORFS's make
+with the item named in its case (`tests/cases/top_floorplan/`). `.ci/run`
+on a clean clone of commit a62d8d1 with an empty HOME and a bare
+environment passed, its `make -j3 ci` in 1,055 s (earlier: `make -j3 ci`
+on f428728, 969 s, without the fault check). Synthesis runs ORFS's make
 without the caller's make flags, since an inherited `-j` ran its Yosys
 step twice side by side (commit f428728).
 
